@@ -1,0 +1,557 @@
+Harwich-RPDCCH specification
+============================
+
+Harwich-RPDCCH searches the R-PDCCH region of one LTE backhaul carrier for
+downlink assignments (first slot) and uplink grants (second slot). Tones and
+channel estimates arrive from the FFT side on the west edge. For each slot the
+block combines the configured candidates, dematches them for two DCI sizes,
+decodes them with a tail-biting Viterbi decoder and checks the CRC against up to
+four RNTIs. Matching DCIs leave on the east edge as result records. A 256-bit
+tone bus from the FFT to the neighbouring PDSCH demodulator passes through the
+block with exactly two register stages.
+
+The block is an ASAP7 hard macro closed at 1.125 GHz (889 ps) at SS, 0.63 V,
+100 C with 5% OCV. The chip holds two instances, one per backhaul carrier. We
+implement it flat, as one level named ``rpdcch``.
+
+Ports, registers and record formats are given in the interface specification
+(Harwich-RPDCCH interface). This document gives the function, formats and
+rounding, the job pipeline, the clocks and resets, and the floorplan. The Python
+reference model in ``model/`` implements the function below bit for bit.
+
+Overview
+--------
+
+.. code-block:: text
+
+   tone stream --> tone_store (4 banks) --+
+                                          +--> combiner --> dematcher --> soft buffers
+   est stream ---> est_store -------------+    (8 cmul)     (2 arrays)    (one per size)
+                          ^                                                     |
+   slot timing --> cand_gather (sequencer, job list, addresses)                 v
+                                                            viterbi --> crc_check --> result_out --> results
+   pt_in_data --> pass_through (2 stages) --> pt_out_data
+   APB --> apb_regs (pclk) --> cfg_sync --> configuration registers (clk)
+
+A *slot* is announced by ``slot_valid``. Its tones are written into the tone
+store, its estimates into the estimate store. Once the slot's last tone word is
+in, the block runs the slot's *search*: for each configured candidate in turn
+it gathers the candidate's resource elements, combines them into soft bits
+(LLRs) and dematches those for both configured DCI sizes at once. The two
+resulting *jobs* (candidate, size 0) and (candidate, size 1) are decoded one
+after the other. Each decoded block whose CRC matches an enabled RNTI gives a
+DCI record. After the slot's last job the block sends a closing record.
+
+Air interface assumptions
+-------------------------
+
+* Normal cyclic prefix, 7 symbols a slot, 12 subcarriers a PRB.
+* Cell-specific reference signals (CRS) on two antenna ports. CRS symbols are
+  symbols 0 and 4 of each slot. In a CRS symbol the CRS subcarriers of a PRB
+  are ``k = v + 3j`` (j = 0..3) with ``v = cell_id mod 3``.
+* Demodulation reference signals (one-layer mode only) are in symbols 5 and 6
+  of each slot on subcarriers 1, 6 and 11 of each PRB.
+* The R-PDCCH region is ``PRB_COUNT`` PRB pairs (1 to 8), numbered 0 to
+  ``PRB_COUNT - 1`` in the order in which the FFT sends them. In the first slot
+  it spans symbols ``START_SYMBOL`` (1 to 3) to 6, in the second slot symbols 0
+  to 6.
+* A resource element (RE) is a *data RE* if it is in the region and carries
+  neither CRS nor, in one-layer mode, DMRS.
+* Modulation is QPSK. Two demodulation modes are supported: two-port SFBC on
+  CRS (CRS mode) and one layer on DMRS (DMRS mode, estimates supplied for the
+  layer in the port-0 fields).
+
+Tone and estimate stores
+------------------------
+
+Tone words
+~~~~~~~~~~
+
+A tone word holds one RE pair (subcarriers 2w and 2w+1 of a PRB) for both
+receive antennas at 16-bit I/Q (two's complement). The FFT sends, for every
+slot, all 7 symbols of the slot in order, each symbol as ``6 x PRB_COUNT``
+words in PRB order and subcarrier order. ``tone_first`` marks the first word
+of each symbol.
+
+The tone store holds one subframe (14 symbols of up to 8 PRBs, 672 words) in
+four 256 x 128 banks interleaved by PRB:
+
+* bank = PRB mod 4
+* address = (PRB div 4) x 84 + (symbol in subframe) x 6 + word in PRB
+
+The symbol in the subframe is the symbol in the slot plus 7 for an odd slot
+number. Writes of the first slot therefore never touch the words that the
+search of the previous second slot reads, and the reverse.
+
+Word counting: a word with ``tone_first`` set starts a symbol. The first such
+word after ``slot_valid`` is symbol 0, each further one the next symbol. Words
+of a symbol are counted from 0. A word that arrives after ``slot_valid`` and
+before the slot's first ``tone_first``, a word beyond symbol 6 and a word
+beyond ``6 x PRB_COUNT - 1`` of a symbol are accepted and dropped. The slot's
+*last tone word* is word ``6 x PRB_COUNT - 1`` of symbol 6.
+
+Estimate words
+~~~~~~~~~~~~~~
+
+The estimate stream sends one 128-bit beat per subcarrier, holding the channel
+estimate H(r, p) for receive antennas r = 0, 1 and ports p = 0, 1 at 16-bit I/Q.
+``est_first`` marks the first beat of a slot's estimates. A slot's estimate set
+is ``12 x PRB_COUNT`` beats in PRB and subcarrier order. Two beats (subcarriers
+2w and 2w+1) form one 256-bit word, written at address ``6 x PRB + w`` of the
+64 x 256 estimate store. The estimates are constant over the slot, so the store
+is rewritten each slot. The *estimate words in* count is the number of whole
+words written since the set's ``est_first``.
+
+Read and write conflicts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both stores are one-port SRAMs. A write always wins. The combiner's read of a
+bank (or of the estimate store) in a cycle in which that memory is written
+waits one cycle. Results do not depend on this order. Only the cycle count
+changes.
+
+Slot sequence and flow control
+------------------------------
+
+``slot_valid`` announces a slot and gives its number ``ns`` (0 to 19). The chip
+must assert it after the previous slot's last tone word and last estimate beat
+and before the slot's first tone word and first estimate beat. The announced
+slot becomes the *current* slot, and the tone and estimate writers work on it.
+
+Each announced slot passes these states:
+
+=============  ==============================================================
+state          meaning
+=============  ==============================================================
+receiving      its tones are arriving
+waiting        its last tone word is in, its search has not started
+combining      its search runs and not all its candidates are combined yet
+decoding       all its candidates are combined, its last jobs are decoding
+done           its closing record has been sent
+dropped        the next ``slot_valid`` came before its last tone word
+=============  ==============================================================
+
+* Searches run one at a time in slot order. A waiting slot's search starts
+  when no other slot is combining or decoding. At most two slots wait.
+* A tone half (the slot number's parity) is held by a slot that is receiving,
+  waiting or combining. ``tone_ready`` is low while the current slot's half is
+  also held by an older slot. A tone word is never written into a half that
+  an older slot still needs.
+* The estimate store belongs to the slot whose ``est_first`` beat was taken
+  last. A beat with ``est_first`` is held (``est_ready`` low) while the store
+  belongs to an older slot that is waiting or combining.
+* A candidate starts combining only when the estimate words of all its PRBs
+  are in (for a REG candidate, all ``6 x PRB_COUNT`` words) and belong to its
+  slot. If a later slot has been announced before those words are in, they can
+  no longer come. The search then stops: the remaining candidates are skipped,
+  and the closing record has its overrun bit set.
+* If ``slot_valid`` arrives while the current slot is receiving, the current
+  slot is dropped. It gets no search and no closing record, it frees its tone
+  half and the estimate store, and ``STATUS.SLOT_LOST`` is set.
+* With ``CTRL.ENABLE`` low, slots are received and then dropped without a
+  search, a record or ``SLOT_LOST``.
+
+A stalled result port therefore holds off the tone and estimate streams, and a
+new slot's estimates never replace those of a slot that is still being
+combined. If the chip keeps announcing slots during a long stall, the slots
+that cannot be served are dropped or cut short and flagged, and the block never
+deadlocks.
+
+Configuration and its working set
+---------------------------------
+
+APB writes go to the configuration registers. The search uses a *working set*,
+a copy of those registers. Writing 1 to ``COMMIT`` requests a copy. The copy is
+made at the next ``slot_valid`` with an even slot number (the start of a
+subframe) at which no search runs or waits. Until then ``STATUS.COMMIT_PENDING``
+reads 1. A search therefore always runs on one consistent set, and both slots of
+a subframe use the same set.
+
+The copy is refused, and ``STATUS.COMMIT_REFUSED`` is set with the working set
+unchanged, if any of these holds:
+
+* ``K0`` or ``K1`` outside 33 to 64, or ``START_SYMBOL`` 0,
+* a candidate count above 16,
+* a VRB candidate with ``start + level > PRB_COUNT``,
+* a REG candidate with ``start + level > N_CCE`` of its slot, or REG mode with
+  ``CTRL.DMRS`` set.
+
+Supported DCI sizes
+~~~~~~~~~~~~~~~~~~~
+
+K is the DCI payload plus 16 CRC bits. The soft buffer word holds two interleaver
+rows, so K is at most 64, and the sub-block interleaver then has exactly two
+rows, so K is at least 33. Every payload from 17 to 48 bits is covered. Among
+the formats that R-PDCCH carries, format 2 at 20 MHz with two CRS ports (51 bits,
+K = 67) and format 2C (50 bits, K = 66) are larger. A commit that asks for them
+is refused.
+
+Candidates
+----------
+
+Each slot parity has its own candidate list (``CAND0`` for the first slot,
+``CAND1`` for the second) of up to 16 entries, each a start and a level
+L = 1, 2, 4 or 8, and its own mode bit (``CTRL.REG0``, ``CTRL.REG1``).
+
+VRB candidates (non-interleaved)
+   The candidate occupies PRBs ``start`` to ``start + L - 1``. Its data REs are
+   taken symbol by symbol over the slot's region, within a symbol PRB by PRB,
+   within a PRB in subcarrier order.
+
+REG candidates (interleaved, CRS mode only)
+   The slot's region is divided into resource-element groups (REGs). In a
+   symbol without CRS, REG r (r = 0, 1, 2) of a PRB covers subcarriers 4r to
+   4r+3. In a CRS symbol, REG r (r = 0, 1) covers subcarriers 6r to 6r+5, of
+   which its four data REs are those without CRS. REGs are numbered z = 0 to
+   ``N_REG - 1`` symbol by symbol, then PRB by PRB, then by r.
+
+   The REG numbers are permuted by the sub-block interleaver below with
+   ``R = ceil(N_REG / 32)`` rows and ``N_D = 32R - N_REG`` leading dummies, and
+   the null-free output w' is shifted cyclically by the cell identity:
+   ``w_i = w'_((i + cell_id) mod N_REG)``. CCE n is made of the REGs
+   ``w_9n`` to ``w_9n+8``, and ``N_CCE = floor(N_REG / 9)``. A candidate with
+   start n and level L takes the REGs ``w_9n`` to ``w_9(n+L)-1`` in order, each
+   REG's four data REs in subcarrier order.
+
+   ``N_REG`` is ``PRB_COUNT x (3 x (6 - START_SYMBOL) + 2)`` in the first slot
+   and ``19 x PRB_COUNT`` in the second.
+
+The data REs of a candidate, in the order above, are numbered i = 0 to
+``N_RE - 1``. ``N_RE`` is even for every configuration. The candidate carries
+``E = 2 N_RE`` bits. For example, one PRB in the second slot in CRS mode has
+``5 x 12 + 2 x 8 = 76`` data REs (E = 152), and one PRB in the first slot in DMRS
+mode with ``START_SYMBOL = 3`` has ``12 + 8 + 9 + 9 = 38`` (E = 76).
+
+Combiner
+--------
+
+The data REs are taken in pairs (2i, 2i+1), called a and b below. Each RE uses
+its own subcarrier's estimate. In CRS mode a pair always lies within one PRB
+and one symbol. In DMRS mode a pair may span two PRBs.
+
+1. **Operand rounding.** Every 16-bit tone component x becomes
+   ``sat10((x + 2^(s-1)) >> s)`` with ``s = TONE_SHIFT`` (for s = 0, ``sat10(x)``).
+   Estimates use ``EST_SHIFT`` alike. ``>>`` is an arithmetic shift and
+   ``sat10`` clamps to -512..511.
+2. **Products.** With y(r) the rounded tone of receive antenna r and h(r, p) the
+   rounded estimate:
+
+   CRS mode (SFBC)::
+
+      z0 = sum over r of  conj(h(r,0,a)) y(r,a) + h(r,1,b) conj(y(r,b))
+      z1 = sum over r of  conj(h(r,0,b)) y(r,b) - h(r,1,a) conj(y(r,a))
+
+   DMRS mode (one layer)::
+
+      z0 = sum over r of  conj(h(r,0,a)) y(r,a)
+      z1 = sum over r of  conj(h(r,0,b)) y(r,b)
+
+   All sums are exact (23 bits signed is enough).
+3. **Channel power.** ``P = (sum of |h|^2 over the estimates used above) >> 1``,
+   that is over h(r,0,a), h(r,1,a), h(r,0,b), h(r,1,b) in CRS mode and over
+   h(r,0,a), h(r,0,b) in DMRS mode, with ``|h|^2 = re^2 + im^2``.
+4. **Gain.** ``D = P + NOISE``, with D = 1 if the sum is 0. Let e be the
+   position of D's leading one (0 to 21) and m the five bits below it
+   (``m = floor(D x 32 / 2^e) - 32``). The gain is ``G = RECIP[m]`` with
+   ``RECIP[m] = round(32768 / (32 + m))``, 1024 down to 520. The table is held in
+   logic.
+5. **LLRs.** Each of Re z0, Im z0, Re z1, Im z1 (in that order) is multiplied by
+   G. With ``sh = max(0, e + 10 - LLR_GAIN)`` the product v becomes
+   ``(v + 2^(sh-1)) >> sh`` (for sh = 0, v) and is clamped to -31..31. A
+   positive LLR favours bit 0.
+6. **Descrambling.** The four LLRs of pair j are the candidate's bits 4j to
+   4j+3. Bit n is negated where ``c(n0 + n) = 1``. c is the Gold sequence of
+   TS 36.211 section 7.2 with ``c_init = floor(ns / 2) x 2^9 + cell_id``. For a
+   VRB candidate ``n0 = 0``. For a REG candidate ``n0 = 72 x start`` (the
+   candidate's first CCE).
+
+The combiner takes one pair a cycle. Eight complex multipliers serve the eight
+SFBC products. In DMRS mode four are used.
+
+Rate dematcher
+--------------
+
+The dematcher undoes the rate matching of TS 36.212 section 5.1.4.2 for both
+configured sizes at once. For a size K:
+
+* Sub-block interleaver: 32 columns, ``R = 2`` rows, ``N_D = 64 - K`` dummies.
+  The column permutation is P = 1, 17, 9, 25, 5, 21, 13, 29, 3, 19, 11, 27, 7,
+  23, 15, 31, 0, 16, 8, 24, 4, 20, 12, 28, 2, 18, 10, 26, 6, 22, 14, 30.
+  Interleaver output position k (0 to 63) reads matrix position
+  ``y(k) = P(k div 2) + 32 (k mod 2)``, which holds coded bit ``y(k) - N_D`` of
+  the stream, or a dummy where ``y(k) < N_D``.
+* Bit collection puts the three streams end to end (w = v0, v1, v2). Bit
+  selection takes the non-dummy positions of w cyclically from position 0.
+* Soft bit e of the candidate (e = 0 to E-1) therefore lands on non-dummy
+  position ``e mod 3K`` of w: stream ``s = (e mod 3K) div K`` and the
+  ``((e mod 3K) mod K)``-th non-dummy position k of that stream.
+
+Each size has an accumulator array laid out like the soft buffer: 32 columns x 3
+streams x 2 rows of 7-bit values, cleared at the start of each candidate. Each
+arriving LLR is added to its position with saturation to -63..63 after each
+addition. The four LLRs of a cycle always land on four different positions, and
+the dematcher takes four a cycle at every K without a stall.
+
+At the candidate's end both arrays are written out in 32 cycles, array 0 to soft
+buffer 0 and array 1 to soft buffer 1, word c (column c) at address c. Word c
+holds, from bit 0 up, the row-0 values of streams 0, 1, 2 (matrix position c),
+the row-1 values of streams 0, 1, 2 (position c + 32), each 7 bits, and four
+zero bits. Positions that no LLR reached, dummies included, are 0. Every word is
+written at every candidate, so no value of an earlier candidate, or from before
+a reset, can be decoded.
+
+Viterbi decoder
+---------------
+
+The code is the tail-biting rate-1/3 code of TS 36.212 section 5.1.3.1 with
+constraint length 7 and generators 133, 171 and 165 (octal).
+
+* **State.** Before data bit c_d is coded the state is
+  ``σ = (c_(d-1), ..., c_(d-6))`` as a 6-bit number with c_(d-1) as bit 5.
+  Input c_d leads to ``σ' = c_d x 32 + (σ >> 1)``. The two predecessors of σ'
+  are ``2 (σ' mod 32) + b`` for b = 0, 1.
+* **Branch metric.** For the three code bits x_j of a transition and soft values
+  s_j of the step, ``BM = sum over j of |s_j|`` where x_j differs from the hard
+  decision (``s_j < 0`` means 1). BM is at most 189.
+* **Add-compare-select.** Path metrics are 12-bit numbers modulo 4096. The
+  candidate through predecessor b has metric ``(M(pred_b) + BM_b) mod 4096``.
+  Predecessor 1 wins only if its candidate is smaller, judged by bit 11 of the
+  12-bit difference. The decision bit of σ' is b.
+* **Step order.** A step takes one data bit. The decoder takes the steps in the
+  order t = 0 to K-1 with data bit ``d(t) = (t + K - 32) mod K``. Step t reads
+  row 1 of buffer word t for t < 32, and row 0 of word ``t + 32 - K`` after that.
+  The write-out's first 32 words are thus read in address order.
+* **Passes.** Pass 1 runs the K steps from all-zero metrics. Pass 2 runs them
+  again from pass 1's metrics and writes the 64 decision bits of step t to
+  survivor word t of the size's survivor bank.
+* **Best state.** After pass 2 the state with the smallest metric is taken, the
+  lowest state number on a tie. The search takes three cycles of two compare
+  levels.
+* **Traceback.** From that state σ, for t = K-1 down to 0: decoded bit
+  ``c_d(t) = bit 5 of σ``, then ``σ = 2 (σ mod 32) + decision(t, σ)``.
+
+One trellis step takes one cycle. A job takes 2K steps plus about eight cycles.
+Traceback of one job overlaps the add-compare-select of the next.
+
+CRC and result records
+----------------------
+
+The decoded block is ``c_0 .. c_(K-1)``: the payload ``a_0 .. a_(A-1)`` with
+``A = K - 16``, then 16 parity bits. The CRC is CRC16 of TS 36.212 section 5.1.1
+(generator ``D^16 + D^12 + D^5 + 1``, register cleared), computed over the payload.
+The block matches RNTI i if ``RNTI_EN`` of i is set and, for k = 0 to 15,
+``c_(A+k) = p_k xor x_k``, where p is the computed parity and x_k bit 15 - k of
+``RNTI[i]``. If several RNTIs match, the lowest i is reported. A match gives one
+DCI record. After the last job of a slot the block sends the slot's closing
+record. Both formats are in the interface specification. Records leave in job
+order, and a slot's closing record follows all of its DCI records.
+
+Job pipeline and throughput
+---------------------------
+
+A candidate passes four stages: gather and combine, dematch (into both arrays),
+write-out to the two soft buffers, and decode (size 0, then size 1).
+
+* The combiner starts a candidate when the dematcher's arrays are free. The
+  arrays are free once the previous candidate's write-out has ended.
+* The write-out starts when the decoder has finished the previous candidate's
+  size-1 job. The decoder starts the size-0 job two cycles after the write-out
+  starts, and the size-1 job when the size-0 job ends.
+* The size-s job writes survivor bank s and starts only when the traceback of
+  the bank's previous job has finished.
+* Result back-pressure stops the traceback, then the decoder, the write-out, the
+  combiner and finally the streams.
+
+Per candidate the block needs ``42 L + 15`` cycles of combining at one read a
+cycle (7 symbols of 6 words a PRB, plus the pipeline) and ``2 x (2K + 8)``
+cycles of decoding. A candidate therefore takes about
+``max(42 L + 47, 4K + 16)`` cycles.
+
+Slot bound
+~~~~~~~~~~
+
+The slot bound counts from the slot's last tone word to its closing record, with
+``res_ready`` held high. It must be at most 6,000 cycles (5.3 us).
+
+The reference worst case is the second slot in CRS mode, 8 PRB pairs, 16 VRB
+candidates (6, 6, 2 and 2 at levels 1, 2, 4 and 8) and both sizes at K = 64:
+
+===============================================  ===========
+term                                             cycles
+===============================================  ===========
+12 candidates at levels 1 and 2 (decode bound)   12 x 272
+2 candidates at level 4 (decode bound)           2 x 272
+2 candidates at level 8 (combining bound)        2 x 383
+first candidate's combining, last traceback,     about 300
+CRC and closing record
+total                                            about 4,900
+===============================================  ===========
+
+The bound leaves about 18% of margin, and it holds for every K, because the
+dematcher never stalls. The testbench measures it (``FIGURE slot_cycles``) on the
+reference case and on sizes K = 44 and K = 64.
+
+In DMRS mode the estimates follow the tones. The bound holds if the slot's last
+estimate beat arrives no later than 800 cycles after its last tone word, since
+the first candidates wait at most that long and the search then has the margin
+above.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+``clk`` (889 ps) clocks the datapath, the stores, the configuration registers
+and the clk side of the APB handshake. ``pclk`` (10 ns, asynchronous) clocks the
+APB slave only. Clock gates (``ICG`` behind the ``clock_gate`` wrapper, test
+enable on ``scan_en``) stop the combiner pipeline, the dematcher arrays, the
+add-compare-select array and the traceback when idle. Each gate's enable is the
+unit's activity or its synchronized reset, so a reset always reaches the gated
+flops. The pass-through is never gated.
+
+APB crossing
+~~~~~~~~~~~~
+
+The APB slave turns an access phase into a four-phase request to the clk side:
+it raises ``request`` with address, write flag and write data held stable. The
+clk side sees the request through a two-flop synchronizer, performs the access
+once, holds the read data stable and raises ``acknowledge``. The APB side sees it
+through a two-flop synchronizer, ends the transfer with ``apb_ready`` and drops
+the request. The clk side then drops the acknowledge, and the APB side waits for
+it to fall before the next request. The held data is qualified by the
+synchronized request or acknowledge, so it is stable when it is sampled.
+
+The core's reset state also crosses into ``pclk`` through a two-flop
+synchronizer. While it is set, an access that is waiting or new ends with
+``apb_slverr`` and has no effect, and the request is dropped.
+
+Resets
+~~~~~~
+
+Both resets are active low and asynchronous at the pins. Each passes a two-flop
+synchronizer in its own domain and then acts synchronously.
+
+``rst_n`` (core)
+   Resets the clk domain: configuration registers and working set (to zero,
+   so ``CTRL.ENABLE`` is 0), stores' counters, the sequencer, all pipelines and
+   the result port. Records not yet sent are lost. Memory contents are not
+   cleared, and need not be (see Rate dematcher). ``tone_ready``, ``est_ready``
+   and ``res_valid`` are low from the third rising clk edge after ``rst_n``
+   falls until the third after it rises. A transfer on the two edges before
+   the reset takes effect is accepted and then lost. APB accesses end with
+   ``apb_slverr``, as above. The pass-through keeps passing data.
+   Minimum length: 100 ns (at least 10 pclk cycles and 112 clk cycles). This
+   covers the clk synchronizer and one clock-gate latch cycle, the crossing of
+   the reset state into ``pclk`` (three cycles) and the drop of a waiting
+   request before the core leaves reset.
+
+``presetn`` (APB)
+   Resets the APB slave and its side of the handshake. Configuration registers
+   keep their values. An access in flight is abandoned. A write that had
+   already reached the clk side may or may not take effect. Minimum length:
+   60 ns (6 pclk cycles), long enough for the clk side to see the request fall
+   and drop its acknowledge, and for that to reach the APB side's synchronizer,
+   which is not reset.
+
+Reset in the middle of traffic: after either reset, the first access or
+transfer in the first cycle after the reset ends is served normally.
+
+Scan
+~~~~
+
+Full scan with mux-D flops, 16 chains: 15 on ``clk`` and 1 on ``pclk``, stitched
+by placement, with no chain ending on a synchronizer's first stage. The scan
+ports stand in the RTL with ``scan_out`` tied low and are listed as inserted. In
+mode ``func`` ``scan_en`` is 0 by case analysis. In mode ``shift`` both clocks run at
+10 ns and ``scan_en`` is a free 4 ns input, so its tree to every scan-enable and
+clock-gate test pin is timed.
+
+Implementation notes
+--------------------
+
+Units and memories
+~~~~~~~~~~~~~~~~~~
+
+===============  ==========================================================  =============================
+unit             job                                                         memories
+===============  ==========================================================  =============================
+``tone_store``   tone writer, four banks, registered 4:1 read mux             4 x ``fakeram_256x128``
+``est_store``    beat pairing, estimate words, words-in count                 1 x ``fakeram7_64x256``
+``cand_gather``  slot sequencer, job list, read addresses, RE masks           none
+``combiner``     RE pairing, 8 complex multipliers, power, gain, LLRs, Gold   none
+``dematcher``    two accumulator arrays, write-out                            2 x ``fakeregfile_32x46``
+``viterbi``      branch metrics, 64 ACS, best state, traceback                2 x ``fakeram_256x64``
+``crc_check``    CRC16, RNTI compare                                          none
+``result_out``   record queue and result port                                 none
+``pass_through`` two register stages, no enable, no reset                     none
+``apb_regs``     APB slave and request side of the handshake (pclk)           none
+``cfg_sync``     acknowledge side, configuration registers, working set       none
+===============  ==========================================================  =============================
+
+Memories, clock gates and synchronizers sit behind wrappers. The kit's memory
+models OR a write into the old word, and the 64 x 256 and the register file ship
+none usable, so we simulate with plain-overwrite models of our own for all four
+types.
+
+Metric recursion
+~~~~~~~~~~~~~~~~
+
+The add-compare-select loop is one cycle with no exception: metric register,
+add, modulo compare, select, metric register. The compare uses the sum of the
+metric difference and the branch-metric difference, so add and compare run side
+by side. Branch metrics are registered before their broadcast to the 128 adders,
+and decisions are registered before the survivor write. The best-state search
+registers its 16 first-stage winners in the cycle after the last step, so the
+next job can overwrite the metrics at once. The metric bound holds: spread at
+most ``6 x 189 = 1,134``, plus one branch metric 1,323, inside 2,047.
+
+Floorplan
+~~~~~~~~~
+
+The die is about 1.5:1, long side east-west, sized from the first synthesis at
+52% utilization. The core is at least 104 um tall (an 84 um tone bank plus a
+20 um logic band).
+
+.. code-block:: text
+
+      north: apb_*, clk, rst_n, pclk, presetn
+     +----+--------+----------------------+--SB0-SB1--+-------------+----+
+     | W  |  EST   |  combiner            | dematcher |  ACS array  | E  |
+     | in | 64x256 |                      | config    |  (region)   | res|
+     | PT1+--------+----------------------+ gather    +-------------+ PT2|
+     |    | writers| T0 | T1 | T2 | T3    |           | SV0 | SV1   | CRC|
+     +----+--------+----------------------+-----------+-------------+----+
+      south: scan_*     pass-through bus on M6 over the south macro row
+
+* A west column of about 10 um holds the tone, estimate and slot input
+  registers and the first pass-through stage. The second stage sits in an east
+  column with the result port registers.
+* The estimate store is at the north-west corner, beside the tone row. The tone
+  banks stand along the south edge under the combiner. Their read data is
+  registered at the combiner's south edge.
+* The soft buffers are on the north edge above the dematcher. The ACS array is
+  in a region of about 50 x 50 um east of centre, with the survivor banks below
+  it on the south edge.
+* Macros are never rotated by 90 degrees (R0, MY, MX or R180 only), face their
+  logic with their pins, sit flush with a core edge and get a 6 to 8 um pin
+  channel.
+* The 256 pass-through wires cross about 190 um east-west and can only use M6
+  over the south macro row, so the M6 strap pitch leaves at least 256 free
+  tracks there.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails, M5 and M6 straps over the whole core (M5 over the macros to
+reach their M4 pins), M7 straps as the block's power pins. Signal routing uses
+M2 to M7. The chip's M8 and M9 feed the M7 straps, so static IR drop is judged
+with sources where the chip's M8 straps cross them. The limit is 3% per rail.
+Memory power for the drop analysis is 4 mW per 256 x 128, 6 mW for the
+64 x 256, 3 mW per 256 x 64 and 1 mW per 32 x 46.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT first (flops and clock buffers), SLVT only where slack needs it, at most
+28% of cells.
