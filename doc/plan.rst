@@ -227,7 +227,7 @@ Combiner
 
 The data REs are taken in pairs (2i, 2i+1), called a and b below. Each RE uses
 its own subcarrier's estimate. In CRS mode a pair always lies within one PRB
-and one symbol. In DMRS mode a pair may span two PRBs.
+and one symbol. In DMRS mode a pair may span two PRBs or two symbols.
 
 1. **Operand rounding.** Every 16-bit tone component x becomes
    ``sat10((x + 2^(s-1)) >> s)`` with ``s = TONE_SHIFT`` (for s = 0, ``sat10(x)``).
@@ -246,7 +246,7 @@ and one symbol. In DMRS mode a pair may span two PRBs.
       z0 = sum over r of  conj(h(r,0,a)) y(r,a)
       z1 = sum over r of  conj(h(r,0,b)) y(r,b)
 
-   All sums are exact (23 bits signed is enough).
+   All sums are exact (22 bits signed is enough).
 3. **Channel power.** ``P = (sum of |h|^2 over the estimates used above) >> 1``,
    that is over h(r,0,a), h(r,1,a), h(r,0,b), h(r,1,b) in CRS mode and over
    h(r,0,a), h(r,0,b) in DMRS mode, with ``|h|^2 = re^2 + im^2``.
@@ -325,7 +325,8 @@ constraint length 7 and generators 133, 171 and 165 (octal).
   again from pass 1's metrics and writes the 64 decision bits of step t to
   survivor word t of the size's survivor bank.
 * **Best state.** After pass 2 the state with the smallest metric is taken, the
-  lowest state number on a tie. The search takes three cycles of two compare
+  lowest state number on a tie. Metrics are compared modulo 4096, by bit 11 of
+  their difference, as in the add-compare-select. The search takes three cycles of two compare
   levels.
 * **Traceback.** From that state σ, for t = K-1 down to 0: decoded bit
   ``c_d(t) = bit 5 of σ``, then ``σ = 2 (σ mod 32) + decision(t, σ)``.
@@ -387,7 +388,8 @@ CRC and closing record
 total                                            about 4,900
 ===============================================  ===========
 
-The bound leaves about 18% of margin, and it holds for every K, because the
+With 8 PRBs both level-8 candidates start at PRB 0, so a DCI sent there is
+found by both, and at K0 = K1 it gives four records. The bound leaves about 18% of margin, and it holds for every K, because the
 dematcher never stalls. The testbench measures it (``FIGURE slot_cycles``) on the
 reference case and on sizes K = 44 and K = 64.
 
