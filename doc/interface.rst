@@ -198,6 +198,9 @@ estimates are in                           overrun bit set
 write to a register during a search        the search goes on with the working set
 APB access during a core reset, or one     ends with ``apb_slverr`` and has no effect
 waiting when it starts
+APB access in flight when ``rst_n`` falls   order free: ends OKAY if the clk side had
+                                           already acknowledged it (a write is then
+                                           cleared by the reset), else with ``apb_slverr``
 APB access starting within 4 pclk cycles   order free: either ends with ``apb_slverr`` and no
 after ``rst_n`` rises                      effect, or is served normally
 APB access during an APB reset             ``apb_ready`` stays low; the access is served once
