@@ -183,18 +183,20 @@ tone write and combiner read, same bank    the write goes first, the read waits 
                                            results unchanged
 estimate write and combiner read           the write goes first, the read waits a cycle;
                                            results unchanged
-new slot's estimates while an older slot   ``est_ready`` low on the ``est_first`` beat until
-is still combining                         the older slot's last candidate is combined
-tones of a slot whose half an older slot   ``tone_ready`` low until the older slot has been
-still holds                                combined
-``res_ready`` low                          records wait in order; the decoder, the combiner
-                                           and then both streams stop; nothing is lost
+new slot's ``est_first`` beat or tone word  the older slot is dropped if it waits, or cut
+while an older slot holds the estimate     short after its current candidate if it
+store or the tone half                     combines (closing record with overrun); ready
+                                           is low until then, at most about 360 cycles
+``res_ready`` low                          records wait in order; the decoder and then the
+                                           combiner stop; later slots cut the stalled
+                                           search short or are dropped, as above
 ``slot_valid`` before the current slot's   current slot dropped, ``STATUS.SLOT_LOST`` set
 last tone word
 ``slot_valid`` before a combining slot's    its search stops; the closing record has the
 estimates are in                           overrun bit set
-``COMMIT`` while a search runs or waits    the copy waits for an even ``slot_valid`` with no
-                                           search running or waiting
+``COMMIT`` while a search runs or waits    the copy is made before the next even slot's
+                                           first tone word, which waits until no older
+                                           slot is waiting, combining or decoding
 write to a register during a search        the search goes on with the working set
 APB access during a core reset, or one     ends with ``apb_slverr`` and has no effect
 waiting when it starts

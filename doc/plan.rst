@@ -132,40 +132,49 @@ dropped        the next ``slot_valid`` came before its last tone word
 =============  ==============================================================
 
 * Searches run one at a time in slot order. A waiting slot's search starts
-  when no other slot is combining or decoding. At most two slots wait.
+  when no other slot is combining or decoding.
 * A tone half (the slot number's parity) is held by a slot that is receiving,
-  waiting or combining. ``tone_ready`` is low while the current slot's half is
-  also held by an older slot. A tone word is never written into a half that
-  an older slot still needs.
-* The estimate store belongs to the slot whose ``est_first`` beat was taken
-  last. A beat with ``est_first`` is held (``est_ready`` low) while the store
-  belongs to an older slot that is waiting or combining.
+  waiting or combining. The estimate store belongs to the slot whose
+  ``est_first`` beat was taken last, and is held by it while that slot is
+  waiting or combining.
+* New data wins over an older slot's search. When a tone word of the current
+  slot would go into a half that an older slot holds, or a beat with
+  ``est_first`` arrives while an older slot holds the estimate store:
+
+  - an older slot that is waiting is dropped,
+  - an older slot that is combining is cut short: the candidate that is being
+    combined finishes, the remaining candidates are skipped, and the slot's
+    closing record has its overrun bit set.
+
+  The word or beat is held (ready low) until this is done, at most about 360
+  cycles (one level-8 candidate).
 * A candidate starts combining only when the estimate words of all its PRBs
   are in (for a REG candidate, all ``6 x PRB_COUNT`` words) and belong to its
-  slot. If a later slot has been announced before those words are in, they can
-  no longer come. The search then stops: the remaining candidates are skipped,
-  and the closing record has its overrun bit set.
+  slot. If a later slot is announced before they are in, they can no longer
+  come, and the search is cut short in the same way.
 * If ``slot_valid`` arrives while the current slot is receiving, the current
-  slot is dropped. It gets no search and no closing record, it frees its tone
-  half and the estimate store, and ``STATUS.SLOT_LOST`` is set.
+  slot is dropped.
+* A dropped slot gets no search and no closing record, and ``STATUS.SLOT_LOST``
+  is set. It frees its tone half, and the estimate store if it holds it.
 * With ``CTRL.ENABLE`` low, slots are received and then dropped without a
   search, a record or ``SLOT_LOST``.
 
-A stalled result port therefore holds off the tone and estimate streams, and a
-new slot's estimates never replace those of a slot that is still being
-combined. If the chip keeps announcing slots during a long stall, the slots
-that cannot be served are dropped or cut short and flagged, and the block never
-deadlocks.
+A stalled result port therefore holds the streams for at most one candidate's
+combining. A new slot's estimates never replace those of a candidate that is
+being combined, and no slot's search reads another slot's tones. At most one
+slot combines or decodes and at most two wait, and the block never deadlocks.
 
 Configuration and its working set
 ---------------------------------
 
 APB writes go to the configuration registers. The search uses a *working set*,
-a copy of those registers. Writing 1 to ``COMMIT`` requests a copy. The copy is
-made at the next ``slot_valid`` with an even slot number (the start of a
-subframe) at which no search runs or waits. Until then ``STATUS.COMMIT_PENDING``
-reads 1. A search therefore always runs on one consistent set, and both slots of
-a subframe use the same set.
+a copy of those registers. Writing 1 to ``COMMIT`` requests a copy, and
+``STATUS.COMMIT_PENDING`` reads 1 until it is made. The copy is made at the
+start of the next subframe, before the first tone word of a slot with an even
+number is written. That word is held (``tone_ready`` low) until no older slot
+is waiting, combining or decoding, and the copy is then made. A search
+therefore always runs on one consistent set, and both slots of a subframe use
+the same set. Without a pending commit the word is not held.
 
 The copy is refused, and ``STATUS.COMMIT_REFUSED`` is set with the working set
 unchanged, if any of these holds:
@@ -246,7 +255,8 @@ and one symbol. In DMRS mode a pair may span two PRBs or two symbols.
       z0 = sum over r of  conj(h(r,0,a)) y(r,a)
       z1 = sum over r of  conj(h(r,0,b)) y(r,b)
 
-   All sums are exact (22 bits signed is enough).
+   All sums are exact. They need 23 bits signed (all operands at -512 give
+   2^21), and the gain product with its rounding term needs 33.
 3. **Channel power.** ``P = (sum of |h|^2 over the estimates used above) >> 1``,
    that is over h(r,0,a), h(r,1,a), h(r,0,b), h(r,1,b) in CRS mode and over
    h(r,0,a), h(r,0,b) in DMRS mode, with ``|h|^2 = re^2 + im^2``.
@@ -390,7 +400,9 @@ total                                            about 4,900
 
 With 8 PRBs both level-8 candidates start at PRB 0, so a DCI sent there is
 found by both, and at K0 = K1 it gives four records. The bound leaves about 18% of margin, and it holds for every K, because the
-dematcher never stalls. The testbench measures it (``FIGURE slot_cycles``) on the
+dematcher never stalls. It holds for every configuration whose sum of
+``max(42 L + 47, 4K + 16)`` over the slot's candidates, plus about 300, is at
+most 6,000. Sixteen level-8 candidates (about 6,450 cycles) exceed it. The testbench measures it (``FIGURE slot_cycles``) on the
 reference case and on sizes K = 44 and K = 64.
 
 In DMRS mode the estimates follow the tones. The bound holds if the slot's last
@@ -456,8 +468,11 @@ synchronizer in its own domain and then acts synchronously.
    and drop its acknowledge, and for that to reach the APB side's synchronizer,
    which is not reset.
 
-Reset in the middle of traffic: after either reset, the first access or
-transfer in the first cycle after the reset ends is served normally.
+Reset in the middle of traffic: after either reset, a stream transfer in the
+first cycle after the reset ends is served normally. The APB side sees the
+end of a core reset up to 4 pclk cycles late, so an APB access that starts in
+that window may still end with ``apb_slverr`` and no effect. An access during
+an APB reset waits and is served once the slave leaves reset.
 
 Scan
 ~~~~
