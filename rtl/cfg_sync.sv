@@ -21,6 +21,7 @@ module cfg_sync
   input  logic        dci_sent,
   input  logic        close_sent,
 
+  output logic        commit_pending,
   output work_set_t   work
 );
 
@@ -94,7 +95,6 @@ module cfg_sync
   logic [4:0]  cand_index;
   logic        mapped;
   logic [31:0] read_data;
-  logic        commit_pending;
   logic        commit_refused;
   logic        lost;
   logic [15:0] slots_sent;
@@ -119,18 +119,22 @@ module cfg_sync
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      held     <= 1'b0;
+      held <= 1'b0;
+    end else if (capture) begin
+      held <= 1'b1;
+    end else if (serve) begin
+      held <= 1'b0;
+    end
+  end
+
+  // The acknowledge and the read data it qualifies are left out of the reset, so that
+  // an access served just before a core reset still completes its handshake with the
+  // right data. The acknowledge falls with the request, so it needs no reset.
+  always_ff @(posedge clk) begin
+    if (serve) begin
+      xfer_ack <= 1'b1;
+    end else if (~req_seen) begin
       xfer_ack <= 1'b0;
-    end else begin
-      if (capture) begin
-        held <= 1'b1;
-      end
-      if (serve) begin
-        held     <= 1'b0;
-        xfer_ack <= 1'b1;
-      end else if (~req_seen) begin
-        xfer_ack <= 1'b0;
-      end
     end
   end
 

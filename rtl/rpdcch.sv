@@ -97,6 +97,7 @@ module rpdcch
   // CONFIGURATION
   work_set_t work;
   logic      commit_window;
+  logic      commit_pending;
   logic      search_busy;
   logic      slot_lost;
   logic      dci_sent;
@@ -117,6 +118,7 @@ module rpdcch
     .slot_lost     (slot_lost),
     .dci_sent      (dci_sent),
     .close_sent    (close_sent),
+    .commit_pending(commit_pending),
     .work          (work)
   );
 
