@@ -17,6 +17,9 @@
     "rtl/dematcher_array.sv",
     "rtl/dematcher.sv",
     "rtl/survivor_bank.sv",
+    "rtl/acs_unit.sv",
+    "rtl/best_state.sv",
+    "rtl/traceback.sv",
     "rtl/viterbi.sv",
     "rtl/crc_check.sv",
     "rtl/result_out.sv",
