@@ -128,6 +128,8 @@ module rpdcch
   logic         tone_hold;
   logic         tone_done;
   logic         est_hold;
+  logic         tone_waiting;
+  logic         est_waiting;
   logic         est_set_start;
   logic [5:0]   est_words;
   logic         rd_valid;
@@ -154,6 +156,7 @@ module rpdcch
     .tone_hold   (tone_hold),
     .prb_last    (work.prb_last),
     .tone_done   (tone_done),
+    .tone_waiting(tone_waiting),
     .rd_valid    (rd_valid),
     .rd_stall    (rd_stall),
     .rd_prb      (rd_prb),
@@ -173,6 +176,7 @@ module rpdcch
     .est_hold      (est_hold),
     .est_set_start (est_set_start),
     .est_words     (est_words),
+    .est_waiting   (est_waiting),
     .rd_valid      (rd_valid),
     .rd_stall      (rd_stall),
     .rd_prb        (rd_prb),
@@ -204,9 +208,11 @@ module rpdcch
     .slot_odd      (slot_odd),
     .tone_hold     (tone_hold),
     .tone_done     (tone_done),
+    .tone_waiting  (tone_waiting),
     .est_hold      (est_hold),
     .est_set_start (est_set_start),
     .est_words     (est_words),
+    .est_waiting   (est_waiting),
     .rd_valid      (rd_valid),
     .rd_stall      (rd_stall),
     .rd_prb        (rd_prb),
@@ -224,6 +230,7 @@ module rpdcch
     .close_ready   (close_ready),
     .close_data    (close_data),
     .commit_window (commit_window),
+    .commit_pending(commit_pending),
     .search_busy   (search_busy),
     .slot_lost     (slot_lost)
   );
