@@ -84,6 +84,12 @@ bits       field
 127:112    Q of H(1, 1)
 =========  =============================
 
+A word or beat that is still waiting for ready when the chip announces the
+next slot belongs to the slot that was dropped. The chip must withdraw it
+(lower valid) at ``slot_valid``, because the block takes whatever it sees after
+``slot_valid`` as the new slot's data. This is the one case in which valid may
+fall before a transfer.
+
 The order of the tone and estimate words within a slot, the slot rules and the
 conditions under which ``tone_ready`` and ``est_ready`` are low are given in the
 specification, in Tone and estimate stores and in Slot sequence and flow
