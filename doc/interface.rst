@@ -50,7 +50,10 @@ Streams
 The tone, estimate and result ports are valid/ready streams. A transfer happens
 on a rising ``clk`` edge at which valid and ready are both high. The sender
 keeps valid and data unchanged until the transfer. Ready may change whether or
-not valid is high. ``slot_valid`` has no ready and is taken on the edge at which
+not valid is high. Besides the holds that the specification lists, ``tone_ready``
+and ``est_ready`` are low for at most three cycles after ``slot_valid`` and after a
+slot's first tone word or ``est_first`` beat, while the block decides whether an
+older slot must give way. ``slot_valid`` has no ready and is taken on the edge at which
 it is high.
 
 Tone word (``tone_data``), subcarriers 2w and 2w+1 of a PRB, two's complement:
@@ -216,10 +219,11 @@ APB access during an APB reset             ``apb_ready`` stays low; the access i
                                            after ``presetn`` rises)
 APB reset during an access                 the access is abandoned; a write that had reached
                                            the clk side may or may not take effect
-core reset during stream transfers         transfers on the two edges after ``rst_n`` falls
-                                           are accepted and lost; then ready and
-                                           ``res_valid`` stay low until the third edge after
-                                           ``rst_n`` rises
+core reset during stream transfers         transfers on the first three edges after
+                                           ``rst_n`` falls are accepted and lost; then ready
+                                           and ``res_valid`` are low, and the first
+                                           transfer after the reset is on the fourth edge
+                                           after ``rst_n`` rises at the earliest
 =========================================  =================================================
 
 Reset lengths

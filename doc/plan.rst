@@ -451,9 +451,10 @@ synchronizer in its own domain and then acts synchronously.
    so ``CTRL.ENABLE`` is 0), stores' counters, the sequencer, all pipelines and
    the result port. Records not yet sent are lost. Memory contents are not
    cleared, and need not be (see Rate dematcher). ``tone_ready``, ``est_ready``
-   and ``res_valid`` are low from the third rising clk edge after ``rst_n``
-   falls until the third after it rises. A transfer on the two edges before
-   the reset takes effect is accepted and then lost. APB accesses end with
+   and ``res_valid`` fall at the third rising clk edge after ``rst_n`` falls, so
+   a transfer on the first three edges is accepted and then lost. They can rise
+   again at the third edge after ``rst_n`` rises, so the first transfer after
+   the reset is on the fourth edge at the earliest. APB accesses end with
    ``apb_slverr``, as above. The pass-through keeps passing data.
    Minimum length: 100 ns (at least 10 pclk cycles and 112 clk cycles). This
    covers the clk synchronizer and one clock-gate latch cycle, the crossing of
