@@ -12,6 +12,12 @@
     "rtl/est_ram.sv",
     "rtl/est_store.sv",
     "rtl/cand_gather.sv",
+    "rtl/booth_encoder.sv",
+    "rtl/booth_sum.sv",
+    "rtl/csa_tree.sv",
+    "rtl/square_sum.sv",
+    "rtl/recip_gain.sv",
+    "rtl/gold_sequence.sv",
     "rtl/combiner.sv",
     "rtl/soft_buffer.sv",
     "rtl/dematcher_array.sv",
