@@ -42,3 +42,5 @@ signoff:
 
 clean:
 	rm -rf build/rpdcch build/sim build/signoff
+
+include scripts/checks.mk
