@@ -68,7 +68,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sizes",
+      "+test=dmrs",
+      "+test=reg",
+      "+test=elens",
+      "+test=cases",
+      "+test=overwrite",
+      "+test=config",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=overrun"
     ]
   },
   "spec": "doc/plan.rst",

@@ -53,7 +53,8 @@ keeps valid and data unchanged until the transfer. Ready may change whether or
 not valid is high. Besides the holds that the specification lists, ``tone_ready``
 and ``est_ready`` are low for at most three cycles after ``slot_valid`` and after a
 slot's first tone word or ``est_first`` beat, while the block decides whether an
-older slot must give way. ``slot_valid`` has no ready and is taken on the edge at which
+older slot must give way. With a commit pending, ``tone_ready`` is low for at
+least four cycles after an even slot's first tone word. ``slot_valid`` has no ready and is taken on the edge at which
 it is high.
 
 Tone word (``tone_data``), subcarriers 2w and 2w+1 of a PRB, two's complement:
@@ -204,8 +205,10 @@ last tone word
 ``slot_valid`` before a combining slot's    its search stops; the closing record has the
 estimates are in                           overrun bit set
 ``COMMIT`` while a search runs or waits    the copy is made before the next even slot's
-                                           first tone word, which waits until no older
-                                           slot is waiting, combining or decoding
+                                           first tone word is written; that word waits in
+                                           the input register, with ``tone_ready`` low,
+                                           until no older slot is waiting, combining or
+                                           decoding
 write to a register during a search        the search goes on with the working set
 APB access during a core reset, or one     ends with ``apb_slverr`` and has no effect
 waiting when it starts

@@ -171,8 +171,9 @@ APB writes go to the configuration registers. The search uses a *working set*,
 a copy of those registers. Writing 1 to ``COMMIT`` requests a copy, and
 ``STATUS.COMMIT_PENDING`` reads 1 until it is made. The copy is made at the
 start of the next subframe, before the first tone word of a slot with an even
-number is written. That word is held (``tone_ready`` low) until no older slot
-is waiting, combining or decoding, and the copy is then made. A search
+number is written. That word may be taken into the block's input register,
+but it is not written, and ``tone_ready`` stays low after it, until no older
+slot is waiting, combining or decoding and the copy has been made. A search
 therefore always runs on one consistent set, and both slots of a subframe use
 the same set. Without a pending commit the word is not held.
 

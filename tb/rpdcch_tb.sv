@@ -16,18 +16,30 @@ module rpdcch_tb;
   localparam int  SLOT_BOUND    = 6000;
   localparam int  ESTIMATE_LAG  = 800;
   localparam int  PASS_LATENCY  = 2;
+  localparam int  BUBBLE        = 3;       // ready may fall this long after slot_valid or a first word
+  localparam int  HOLD_BOUND    = 400;     // one level-8 candidate's combining, rounded up
+  localparam int  RESET_LOSS    = 3;       // edges after rst_n falls that still take transfers
+  localparam int  RESET_WAKE    = 3;       // edges after rst_n rises with ready still low
   localparam real PCLK_NS       = 10.0;
   localparam real RST_NS        = 100.0;
   localparam real PRESET_NS     = 60.0;
   localparam int  APB_FREE_AFTER_RESET = 4;
+  localparam int  BEATS_PER_PRB = 12;
 
   // BENCH TIMING
   localparam real APB_DRIVE_NS = 1.0;
-  localparam int  APB_TIMEOUT  = 64;     // pclk cycles
-  localparam int  GRACE        = 2;      // cycles a ready may lag the release of a slot
-  localparam int  HOLD_MIN     = 64;     // cycles both streams must wait in the overrun run
+  localparam int  APB_TIMEOUT  = 64;       // pclk cycles
+  localparam int  SETTLE       = 64;       // a queued record shows this soon with res_ready high
+  localparam int  START_SLACK  = 64;       // a free block starts a waiting search this soon
+  localparam int  COMMIT_SLACK = 16;
+  localparam int  NO_PROGRESS  = 40000;
   localparam int  PT_START     = 8;
   localparam int  PT_WINDOW    = 64;
+
+  // PLAY MODES
+  localparam int SPACED       = 0;         // each slot after the closing record of the one before
+  localparam int OVERLAPPED   = 1;         // tones at once, estimates after that closing record
+  localparam int BACK_TO_BACK = 2;         // everything as early as the slot rules allow
 
   // REGISTERS
   localparam logic [11:0] ADDR_ID         = 12'h000;
@@ -134,7 +146,7 @@ module rpdcch_tb;
   real         watchdog_us = 250.0;
   int          error_count = 0;
   int          max_errors = 8;
-  bit          spaced = 1'b0;
+  bit          trace = 1'b0;
 
   task automatic fail(input string message);
     error_count++;
@@ -148,6 +160,12 @@ module rpdcch_tb;
   task automatic fatal(input string message);
     $display("BENCH FAIL %s: %s at %0.3f ns", test_name, message, $realtime);
     $finish;
+  endtask
+
+  // A run whose own set-up went wrong proves nothing, so it stops.
+  task automatic bench_check(input bit condition, input string message);
+    if (!condition)
+      fatal({"bench: ", message});
   endtask
 
   function automatic int unsigned name_hash(input string text);
@@ -169,7 +187,7 @@ module rpdcch_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     void'($value$plusargs("max_errors=%d", max_errors));
-    spaced = $test$plusargs("spaced");
+    trace = $test$plusargs("trace");
     seed = name_hash(test_name);
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -233,51 +251,78 @@ module rpdcch_tb;
   longint tone_sent = 0;
   longint est_pushed = 0;
   longint est_sent = 0;
+  int     tone_withdrawn = 0;
   int     stream_gap = 0;                  // percent of free cycles a source stays idle
+
+  bit slot_request = 1'b0;
+  bit slot_request_withdraw = 1'b0;
+  int slot_request_number;
+  int slot_request_serial;
+  int slot_tag_serial = NO_SLOT;           // serial of the presented pulse
 
   function automatic bit source_idles();
     return stream_gap > 0 && $urandom_range(99) < stream_gap;
   endfunction
 
-  always begin : tone_source
+  // Slot pulse and both streams are driven from one process, so a withdrawal lowers valid in the
+  // same cycle as slot_valid rises.
+  always begin : sources
     @(posedge clk);
     #(source_ns);
+
     if (tone_taken) begin
       tone_taken = 1'b0;
       tone_holding = 1'b0;
       void'(tone_queue.pop_front());
     end
-    if (tone_flush && !tone_holding) begin
-      tone_queue.delete();
-      tone_pushed = tone_sent;
-      tone_flush = 1'b0;
-    end
-    if (!tone_holding && tone_queue.size() > 0 && !source_idles()) begin
-      tone_word = tone_queue[0];
-      tone_holding = 1'b1;
-    end
-    tone_valid = tone_holding;
-    tone_first = tone_word.first;
-    tone_data = tone_word.data;
-  end
-
-  always begin : est_source
-    @(posedge clk);
-    #(source_ns);
     if (est_taken) begin
       est_taken = 1'b0;
       est_holding = 1'b0;
       void'(est_queue.pop_front());
+    end
+
+    // SLOT PULSE
+    slot_valid = 1'b0;
+    if (slot_request) begin
+      slot_valid = 1'b1;
+      slot_number = slot_request_number[4:0];
+      slot_tag_serial = slot_request_serial;
+      slot_request = 1'b0;
+      if (slot_request_withdraw) begin
+        tone_withdrawn += tone_queue.size();
+        tone_queue.delete();
+        est_queue.delete();
+        tone_holding = 1'b0;
+        est_holding = 1'b0;
+        tone_pushed = tone_sent;
+        est_pushed = est_sent;
+      end
+    end
+
+    // FLUSH AFTER A RESET
+    if (tone_flush && !tone_holding) begin
+      tone_queue.delete();
+      tone_pushed = tone_sent;
+      tone_flush = 1'b0;
     end
     if (est_flush && !est_holding) begin
       est_queue.delete();
       est_pushed = est_sent;
       est_flush = 1'b0;
     end
+
+    // PRESENT
+    if (!tone_holding && tone_queue.size() > 0 && !source_idles()) begin
+      tone_word = tone_queue[0];
+      tone_holding = 1'b1;
+    end
     if (!est_holding && est_queue.size() > 0 && !source_idles()) begin
       est_word = est_queue[0];
       est_holding = 1'b1;
     end
+    tone_valid = tone_holding;
+    tone_first = tone_word.first;
+    tone_data = tone_word.data;
     est_valid = est_holding;
     est_first = est_word.first;
     est_data = est_word.data;
@@ -293,27 +338,6 @@ module rpdcch_tb;
     est_pushed++;
   endtask
 
-  // SLOT TIMING SOURCE
-  bit slot_request = 1'b0;
-  int slot_request_number;
-  int slot_request_serial;
-  bit slot_request_search;
-  int slot_tag_serial = NO_SLOT;           // tags of the presented pulse
-  bit slot_tag_search = 1'b0;
-
-  always begin : slot_source
-    @(posedge clk);
-    #(source_ns);
-    slot_valid = 1'b0;
-    if (slot_request) begin
-      slot_valid = 1'b1;
-      slot_number = slot_request_number[4:0];
-      slot_tag_serial = slot_request_serial;
-      slot_tag_search = slot_request_search;
-      slot_request = 1'b0;
-    end
-  end
-
   // RESULT SINK
   bit sink_random = 1'b0;
   int sink_state = 0;
@@ -328,8 +352,8 @@ module rpdcch_tb;
       if (sink_left == 0) begin
         sink_state = $urandom_range(2);
         case (sink_state)
-          0:       sink_left = $urandom_range(8000, 500);
-          1:       sink_left = $urandom_range(3000, 200);
+          0:       sink_left = $urandom_range(3000, 200);
+          1:       sink_left = $urandom_range(1500, 100);
           default: sink_left = $urandom_range(1000, 50);
         endcase
       end
@@ -351,60 +375,328 @@ module rpdcch_tb;
   end
 
   // SLOT BOOKKEEPING
+  // Serials number the announced slots. A slot may end normally, cut short (closing record with
+  // the overrun bit) or dropped (no record at all); the monitor keeps which endings the
+  // specification allows from what the bench has sent, and the records decide among them.
   longint cycle = 0;                       // counts falling clk edges, one per coming rising edge
+  int     next_serial = 0;
+  int     slot_base = 0;                   // first serial since the last core reset
+  int     current_slot = -1;
+  int     est_owner = -1;                  // slot whose est_first was taken last
+  int     announced_serial = -1;
+  longint bubble_until = -1;               // last edge on which ready may be low without a reason
+
   bit     slot_announced  [MAX_SERIAL];
   bit     slot_search     [MAX_SERIAL];
-  bit     slot_last_tone  [MAX_SERIAL];
-  bit     slot_dropped    [MAX_SERIAL];
-  bit     slot_freed      [MAX_SERIAL];
-  int     slot_parity     [MAX_SERIAL];
+  bit     slot_measure    [MAX_SERIAL];
   int     slot_ns         [MAX_SERIAL];
-  longint slot_tone_cycle [MAX_SERIAL];
-  longint slot_freed_cycle[MAX_SERIAL];
-  longint slot_seen_cycle [MAX_SERIAL];    // edge of the slot_valid pulse
-  longint slot_tone_start [MAX_SERIAL];    // edge of the slot's first tone transfer
-  longint slot_est_start  [MAX_SERIAL];    // edge of the slot's est_first transfer
+  int     slot_est_full   [MAX_SERIAL];    // beats of the slot's whole estimate set
+  int     slot_exp_base   [MAX_SERIAL];    // its expected DCI records in expect_pool
+  int     slot_exp_count  [MAX_SERIAL];
+  int     slot_tones_in   [MAX_SERIAL];
+  int     slot_est_in     [MAX_SERIAL];
+  bit     slot_last_tone  [MAX_SERIAL];
+  longint slot_tone_cycle [MAX_SERIAL];    // edge of its last tone word
+  longint slot_tone_start [MAX_SERIAL];    // edge of its first tone word
+  longint slot_est_start  [MAX_SERIAL];    // edge of its est_first beat
+  int     slot_tone_wait  [MAX_SERIAL];    // edges its first tone word waited for ready
+  int     slot_est_wait   [MAX_SERIAL];    // edges its est_first beat waited for ready
+  bit     slot_tone_seen  [MAX_SERIAL];
+  bit     slot_est_seen   [MAX_SERIAL];
+  bit     tone_reported   [MAX_SERIAL];
+  bit     est_reported    [MAX_SERIAL];
+  bit     slot_may_normal [MAX_SERIAL];
+  bit     slot_may_cut    [MAX_SERIAL];
+  bit     slot_may_drop   [MAX_SERIAL];
+  bit     slot_closed     [MAX_SERIAL];
+  bit     slot_dropped    [MAX_SERIAL];
+  bit     slot_overrun    [MAX_SERIAL];
+  bit     slot_shown      [MAX_SERIAL];    // its closing record has been on res_data
+  longint slot_end_cycle  [MAX_SERIAL];
+  longint slot_last_record[MAX_SERIAL];
+  int     slot_dcis_seen  [MAX_SERIAL];
 
-  int  next_serial = 0;
-  int  slot_base = 0;                      // first serial since the last core reset
-  int  current_slot = -1;
-  int  est_owner = -1;
-  int  announced_serial = -1;
-  bit  tone_reported[MAX_SERIAL];          // one flow-control report a slot and stream
-  bit  est_reported [MAX_SERIAL];
+  logic [63:0] expect_pool[$];
+  int          record_index = 0;
+  longint      closing_count = 0;
+  longint      dci_count = 0;
+  int          dropped_count = 0;
+  bit          lost_expected = 1'b0;       // STATUS.SLOT_LOST as the bench expects it
+  bit          commit_waiting = 1'b0;      // a commit was written and no even slot has taken it
+  bit          commit_in_flight = 1'b0;
+  longint      commit_taken_cycle = -1;
+  int          sink_high_run = 0;
+  bit          measure_slots = 1'b0;
+  int          slot_worst = -1;
+  int          slot_measured = 0;
+  int          hold_worst = 0;
 
-  function automatic bit slot_holds(input int serial);
-    return slot_announced[serial]
-           && !(slot_freed[serial] && cycle - slot_freed_cycle[serial] >= GRACE);
+  function automatic void clear_slot(input int s);
+    slot_announced[s] = 1'b0;
+    slot_search[s] = 1'b0;
+    slot_measure[s] = 1'b0;
+    slot_ns[s] = 0;
+    slot_est_full[s] = 0;
+    slot_exp_base[s] = 0;
+    slot_exp_count[s] = 0;
+    slot_tones_in[s] = 0;
+    slot_est_in[s] = 0;
+    slot_last_tone[s] = 1'b0;
+    slot_tone_cycle[s] = -1;
+    slot_tone_start[s] = -1;
+    slot_est_start[s] = -1;
+    slot_tone_wait[s] = 0;
+    slot_est_wait[s] = 0;
+    slot_tone_seen[s] = 1'b0;
+    slot_est_seen[s] = 1'b0;
+    tone_reported[s] = 1'b0;
+    est_reported[s] = 1'b0;
+    slot_may_normal[s] = 1'b1;
+    slot_may_cut[s] = 1'b0;
+    slot_may_drop[s] = 1'b0;
+    slot_closed[s] = 1'b0;
+    slot_dropped[s] = 1'b0;
+    slot_overrun[s] = 1'b0;
+    slot_shown[s] = 1'b0;
+    slot_end_cycle[s] = -1;
+    slot_last_record[s] = -1000000;
+    slot_dcis_seen[s] = 0;
   endfunction
 
-  // A slot certainly waits when its tones are in and an older search has not closed.
-  function automatic bit slot_waits(input int serial);
-    if (!slot_announced[serial] || slot_freed[serial] || !slot_search[serial] || !slot_last_tone[serial])
+  function automatic bit slot_open(input int s);
+    return slot_announced[s] && slot_search[s] && !slot_closed[s] && !slot_dropped[s];
+  endfunction
+
+  function automatic bit commit_maybe();
+    return commit_waiting || commit_in_flight;
+  endfunction
+
+  // Its search has started for certain: its tones are in and every older slot ended a while ago.
+  function automatic bit certainly_started(input int s);
+    longint free_at;
+    if (slot_dcis_seen[s] > 0 || slot_shown[s])
+      return 1'b1;
+    if (!slot_last_tone[s])
       return 1'b0;
-    if (cycle - slot_tone_cycle[serial] < GRACE)
+    free_at = slot_tone_cycle[s];
+    for (int p = slot_base; p < s; p++) begin
+      if (!slot_announced[p] || !slot_search[p])
+        continue;
+      if (!slot_closed[p] && !slot_dropped[p])
+        return 1'b0;
+      if (slot_end_cycle[p] > free_at)
+        free_at = slot_end_cycle[p];
+    end
+    return cycle > free_at + START_SLACK;
+  endfunction
+
+  // p can not have ended, not even with its closing record still queued inside the block.
+  function automatic bit certainly_unfinished(input int p);
+    return slot_open(p) && !slot_may_drop[p] && !slot_shown[p]
+           && sink_high_run >= SETTLE && cycle - slot_last_record[p] > SETTLE;
+  endfunction
+
+  function automatic bit certainly_waiting(input int o);
+    if (!slot_last_tone[o] || slot_dcis_seen[o] > 0)
       return 1'b0;
-    for (int older = slot_base; older < serial; older++)
-      if (slot_announced[older] && slot_search[older] && !slot_freed[older])
+    for (int p = slot_base; p < o; p++)
+      if (certainly_unfinished(p))
         return 1'b1;
     return 1'b0;
   endfunction
 
-  function automatic void free_slot(input int serial);
-    if (!slot_freed[serial]) begin
-      slot_freed[serial] = 1'b1;
-      slot_freed_cycle[serial] = cycle;
+  // New data of a later slot reaches the tone half or the estimate store that o holds.
+  function automatic void threaten(input int o);
+    if (!slot_open(o))
+      return;
+    if (certainly_waiting(o)) begin
+      slot_may_normal[o] = 1'b0;
+      slot_may_cut[o] = 1'b0;
+      slot_may_drop[o] = 1'b1;
+    end else if (slot_may_normal[o] || slot_may_cut[o]) begin
+      slot_may_cut[o] = 1'b1;
+      if (!certainly_started(o))
+        slot_may_drop[o] = 1'b1;
     end
   endfunction
 
-  // EXPECTED RECORDS
-  logic [63:0] expected[$];
-  int          record_index = 0;
-  longint      closing_count = 0;
-  longint      dci_count = 0;
-  bit          measure_slots = 1'b0;
-  int          slot_worst = -1;
-  int          slot_measured = 0;
+  task automatic resolve_drop(input int s);
+    slot_dropped[s] = 1'b1;
+    slot_end_cycle[s] = cycle;
+    lost_expected = 1'b1;
+    dropped_count++;
+  endtask
+
+  function automatic int oldest_open(input int from);
+    for (int s = from; s < next_serial; s++)
+      if (slot_open(s))
+        return s;
+    return -1;
+  endfunction
+
+  function automatic bit droppable_only();
+    bit any = 1'b0;
+    for (int s = slot_base; s < next_serial; s++)
+      if (slot_open(s)) begin
+        any = 1'b1;
+        if (!slot_may_drop[s])
+          return 1'b0;
+      end
+    return any;
+  endfunction
+
+  function automatic int record_candidate(input logic [63:0] record);
+    return int'(record[56:53]);
+  endfunction
+
+  // Everything before the core reset is forgotten once the reset has taken the ports.
+  function automatic void forget_slots();
+    slot_base = next_serial;
+    current_slot = -1;
+    est_owner = -1;
+    commit_waiting = 1'b0;
+    closing_count = 0;
+    dci_count = 0;
+    lost_expected = 1'b0;
+  endfunction
+
+  // RECORD CHECKS
+  task automatic judge_closing(input int s, input logic [63:0] record);
+    logic [63:0] wanted = '0;
+    int seen = slot_dcis_seen[s];
+    int total = slot_exp_count[s];
+    bit overrun = record[62];
+
+    wanted[63] = 1'b1;
+    wanted[62] = overrun;
+    wanted[52:48] = slot_ns[s][4:0];
+    wanted[5:0] = seen[5:0];
+    if (record != wanted)
+      fail($sformatf("slot %0d: closing record %h, expected %h after its %0d DCI records",
+                     slot_ns[s], record, wanted, seen));
+
+    if (!slot_may_normal[s] && !slot_may_cut[s]) begin
+      fail($sformatf("slot %0d sent a closing record although it had to be dropped", slot_ns[s]));
+    end else if (overrun) begin
+      if (!slot_may_cut[s])
+        fail($sformatf("slot %0d closed with the overrun bit although nothing cut its search short",
+                       slot_ns[s]));
+      else if (seen > total)
+        fail($sformatf("slot %0d closed after %0d DCI records, the model gives %0d", slot_ns[s], seen, total));
+      else if (seen > 0 && seen < total
+               && record_candidate(expect_pool[slot_exp_base[s] + seen])
+                  == record_candidate(expect_pool[slot_exp_base[s] + seen - 1]))
+        fail($sformatf("slot %0d was cut short between the two sizes of candidate %0d", slot_ns[s],
+                       record_candidate(expect_pool[slot_exp_base[s] + seen])));
+    end else begin
+      if (!slot_may_normal[s])
+        fail($sformatf("slot %0d closed without the overrun bit although its search had to stop early",
+                       slot_ns[s]));
+      else if (seen != total)
+        fail($sformatf("slot %0d closed after %0d DCI records, the model gives %0d", slot_ns[s], seen, total));
+    end
+
+    slot_closed[s] = 1'b1;
+    slot_overrun[s] = overrun;
+    slot_end_cycle[s] = cycle;
+    if (slot_measure[s] && !overrun && slot_last_tone[s]) begin
+      slot_measured++;
+      if (cycle - slot_tone_cycle[s] > slot_worst)
+        slot_worst = int'(cycle - slot_tone_cycle[s]);
+    end
+  endtask
+
+  // Records come in slot order, so an older slot that sent nothing has been dropped.
+  task automatic take_record(input logic [63:0] record);
+    int number = int'(record[52:48]);
+    int s = oldest_open(slot_base);
+
+    record_index++;
+    while (s >= 0 && slot_ns[s] != number) begin
+      if (!slot_may_drop[s]) begin
+        fail($sformatf("record %h for slot %0d while slot %0d has not closed", record, number, slot_ns[s]));
+        return;
+      end
+      resolve_drop(s);
+      s = oldest_open(s + 1);
+    end
+    if (s < 0) begin
+      fail($sformatf("record %h for slot %0d, which owes no record", record, number));
+      return;
+    end
+
+    slot_last_record[s] = cycle;
+    if (!record[63]) begin
+      dci_count++;
+      slot_may_drop[s] = 1'b0;
+      if (slot_dcis_seen[s] >= slot_exp_count[s])
+        fail($sformatf("slot %0d: DCI record %h beyond the %0d expected", number, record, slot_exp_count[s]));
+      else if (record != expect_pool[slot_exp_base[s] + slot_dcis_seen[s]])
+        fail($sformatf("slot %0d: DCI record %0d is %h, expected %h", number, slot_dcis_seen[s], record,
+                       expect_pool[slot_exp_base[s] + slot_dcis_seen[s]]));
+      slot_dcis_seen[s]++;
+    end else begin
+      closing_count++;
+      judge_closing(s, record);
+    end
+  endtask
+
+  // FLOW CONTROL CHECKS
+  // Outside the bubbles, ready may be low only for the first tone word of a slot whose half an
+  // older slot holds, for an est_first beat while an older slot holds the store, and for the
+  // first tone word of an even slot while a commit waits for the older slots to finish.
+  task automatic judge_tone_wait(input int c, input bit first_word);
+    bit half_held = 1'b0;
+    bit older_busy = 1'b0;
+    longint older_end = -1;
+
+    for (int o = slot_base; o < c; o++) begin
+      if (!slot_announced[o] || !slot_search[o])
+        continue;
+      if (slot_open(o)) begin
+        older_busy = 1'b1;
+        if (slot_ns[o] % 2 == slot_ns[c] % 2)
+          half_held = 1'b1;
+      end else if (slot_end_cycle[o] > older_end) begin
+        older_end = slot_end_cycle[o];
+      end
+    end
+
+    if (first_word && slot_ns[c] % 2 == 0 && commit_maybe()
+        && (older_busy || cycle <= older_end + COMMIT_SLACK))
+      return;
+    if (first_word && half_held && slot_tone_wait[c] <= HOLD_BOUND + BUBBLE)
+      return;
+    if (tone_reported[c])
+      return;
+    tone_reported[c] = 1'b1;
+    if (!first_word)
+      fail($sformatf("tone_ready low on word %0d of slot %0d, %0d cycles after its first word",
+                     slot_tones_in[c], slot_ns[c], cycle - slot_tone_start[c]));
+    else if (half_held)
+      fail($sformatf("first tone word of slot %0d held over %0d cycles", slot_ns[c], HOLD_BOUND));
+    else if (commit_maybe())
+      fail($sformatf("first tone word of slot %0d still held %0d cycles after the older slots ended",
+                     slot_ns[c], COMMIT_SLACK));
+    else
+      fail($sformatf("tone_ready low for slot %0d with no older slot holding its half", slot_ns[c]));
+  endtask
+
+  task automatic judge_est_wait(input int c, input bit first_beat);
+    bit held = first_beat && est_owner >= slot_base && est_owner < c && slot_open(est_owner);
+    if (held && slot_est_wait[c] <= HOLD_BOUND + BUBBLE)
+      return;
+    if (est_reported[c])
+      return;
+    est_reported[c] = 1'b1;
+    if (!first_beat)
+      fail($sformatf("est_ready low on beat %0d of slot %0d, %0d cycles after its est_first", slot_est_in[c],
+                     slot_ns[c], cycle - slot_est_start[c]));
+    else if (held)
+      fail($sformatf("est_first beat of slot %0d held over %0d cycles", slot_ns[c], HOLD_BOUND));
+    else
+      fail($sformatf("est_ready low on est_first of slot %0d with no older slot holding the store", slot_ns[c]));
+  endtask
 
   // CORE MONITOR
   // Runs on the falling edge and judges what the coming rising edge will take.
@@ -413,17 +705,14 @@ module rpdcch_tb;
   bit           core_window = 1'b1;        // reset acting: stream rules suspended
   bit           check_restart = 1'b0;      // a word must be taken on the first edge after reset
   int           restart_checked = 0;
-  longint       tone_hold_cycles = 0;
-  longint       est_hold_cycles = 0;
   logic [255:0] pt_history[5];
-  bit           pt_mismatch[5];
+  bit           pt_mismatch[5] = '{default: 1'b0};
   int           pt_latency = -1;
 
   always @(negedge clk) begin : core_monitor
     bit quiet;
     bit first_after;
-    bit held;
-    bit waiting;
+    bit first_word;
     int serial;
 
     cycle++;
@@ -437,22 +726,12 @@ module rpdcch_tb;
     end else if (core_high_edges < 1000000) begin
       core_high_edges++;
     end
-    core_window = !rst_n || core_high_edges <= 2;
-    quiet = (!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges <= 2);
-    first_after = rst_n && core_high_edges == 3;
+    core_window = !rst_n || core_high_edges <= RESET_WAKE;
+    quiet = (!rst_n && core_low_edges > RESET_LOSS) || (rst_n && core_high_edges <= RESET_WAKE);
+    first_after = rst_n && core_high_edges == RESET_WAKE + 1;
 
-    if (!rst_n && core_low_edges == 1) begin
-      for (int s = slot_base; s < next_serial; s++)
-        free_slot(s);
-      slot_base = next_serial;
-      current_slot = -1;
-      est_owner = -1;
-    end
-    if (!rst_n && core_low_edges == 3) begin
-      expected.delete();
-      closing_count = 0;
-      dci_count = 0;
-    end
+    if (!rst_n && core_low_edges == RESET_LOSS + 1)
+      forget_slots();
 
     if (quiet) begin
       if (tone_ready)
@@ -496,74 +775,66 @@ module rpdcch_tb;
     // SLOT ANNOUNCEMENT
     if (slot_valid && !core_window) begin
       serial = slot_tag_serial;
-      if (current_slot >= 0 && !slot_freed[current_slot]) begin
-        if (!slot_last_tone[current_slot]) begin
-          slot_dropped[current_slot] = 1'b1;
-          free_slot(current_slot);
-        end else if (!slot_search[current_slot]) begin
-          free_slot(current_slot);
-        end
+      for (int o = slot_base; o < serial; o++)
+        if (slot_open(o) && slot_est_in[o] < slot_est_full[o])
+          slot_may_cut[o] = 1'b1;
+      if (current_slot >= slot_base && slot_open(current_slot) && !slot_last_tone[current_slot]) begin
+        slot_may_normal[current_slot] = 1'b0;
+        slot_may_cut[current_slot] = 1'b0;
+        slot_may_drop[current_slot] = 1'b1;
+        resolve_drop(current_slot);
       end
       slot_announced[serial] = 1'b1;
-      slot_search[serial] = slot_tag_search;
-      slot_last_tone[serial] = 1'b0;
-      slot_dropped[serial] = 1'b0;
-      slot_freed[serial] = 1'b0;
-      slot_parity[serial] = int'(slot_number[0]);
-      slot_ns[serial] = int'(slot_number);
-      slot_seen_cycle[serial] = cycle;
-      slot_tone_start[serial] = -1;
-      slot_est_start[serial] = -1;
       current_slot = serial;
       announced_serial = serial;
+      if (cycle + BUBBLE > bubble_until)
+        bubble_until = cycle + BUBBLE;
     end
 
     // TONE FLOW CONTROL
     if (!core_window && tone_valid && tone_word.serial != NO_SLOT && int'(tone_word.serial) >= slot_base) begin
       serial = tone_word.serial;
-      held = 1'b0;
-      waiting = 1'b0;
-      for (int older = slot_base; older < serial; older++)
-        if (slot_parity[older] == slot_parity[serial]) begin
-          held |= slot_holds(older);
-          waiting |= slot_waits(older);
-        end
-      if (!tone_reported[serial] && !tone_ready && !held) begin
-        tone_reported[serial] = 1'b1;
-        fail($sformatf("tone_ready low for slot %0d with no older slot holding its half", slot_ns[serial]));
+      first_word = slot_tones_in[serial] == 0;
+      if (first_word && !slot_tone_seen[serial]) begin
+        slot_tone_seen[serial] = 1'b1;
+        for (int o = slot_base; o < serial; o++)
+          if (slot_ns[o] % 2 == slot_ns[serial] % 2)
+            threaten(o);
       end
-      if (!tone_reported[serial] && tone_ready && waiting) begin
-        tone_reported[serial] = 1'b1;
-        fail($sformatf("tone_ready high for slot %0d while an older waiting slot holds its half", slot_ns[serial]));
+      if (!tone_ready) begin
+        if (first_word)
+          slot_tone_wait[serial]++;
+        if (cycle > bubble_until)
+          judge_tone_wait(serial, first_word);
       end
-      if (!tone_ready)
-        tone_hold_cycles++;
     end
 
     // ESTIMATE FLOW CONTROL
     if (!core_window && est_valid && est_word.serial != NO_SLOT && int'(est_word.serial) >= slot_base) begin
       serial = est_word.serial;
-      if (!est_word.first) begin
-        if (!est_reported[serial] && !est_ready) begin
-          est_reported[serial] = 1'b1;
-          fail($sformatf("est_ready low on a beat of slot %0d without est_first", slot_ns[serial]));
-        end
-      end else begin
-        held = est_owner >= 0 && est_owner != serial && slot_holds(est_owner);
-        waiting = est_owner >= 0 && est_owner != serial && slot_waits(est_owner);
-        if (!est_reported[serial] && !est_ready && !held) begin
-          est_reported[serial] = 1'b1;
-          fail($sformatf("est_ready low on est_first of slot %0d with no older slot owning the store", slot_ns[serial]));
-        end
-        if (!est_reported[serial] && est_ready && waiting) begin
-          est_reported[serial] = 1'b1;
-          fail($sformatf("est_ready high on est_first of slot %0d while waiting slot %0d owns the store",
-                         slot_ns[serial], slot_ns[est_owner]));
-        end
-        if (!est_ready)
-          est_hold_cycles++;
+      if (est_word.first && !slot_est_seen[serial]) begin
+        slot_est_seen[serial] = 1'b1;
+        if (est_owner >= slot_base && est_owner < serial)
+          threaten(est_owner);
+      end
+      if (!est_ready) begin
+        if (est_word.first)
+          slot_est_wait[serial]++;
+        if (cycle > bubble_until)
+          judge_est_wait(serial, est_word.first);
       end
     end
+
+    if (trace && !core_window && tone_valid && !tone_ready)
+      $display("cycle %0d: tone_ready low, word %0d of serial %0d", cycle, slot_tones_in[tone_word.serial],
+               tone_word.serial);
+    if (trace && !core_window && est_valid && !est_ready)
+      $display("cycle %0d: est_ready low, beat %0d of serial %0d, est_first %0d", cycle,
+               slot_est_in[est_word.serial], est_word.serial, est_word.first);
+    if (trace && slot_valid)
+      $display("cycle %0d: slot_valid, slot %0d, serial %0d", cycle, slot_number, slot_tag_serial);
+    if (trace && res_valid && res_ready)
+      $display("cycle %0d: record %h", cycle, res_data);
 
     // TONE AND ESTIMATE TRANSFERS
     if (tone_valid && tone_ready) begin
@@ -571,8 +842,24 @@ module rpdcch_tb;
       tone_sent++;
       serial = tone_word.serial;
       if (serial != NO_SLOT && serial >= slot_base) begin
-        if (slot_tone_start[serial] < 0)
+        if (slot_tones_in[serial] == 0) begin
           slot_tone_start[serial] = cycle;
+          if (slot_tone_wait[serial] > hold_worst)
+            hold_worst = slot_tone_wait[serial];
+          if (cycle + BUBBLE > bubble_until)
+            bubble_until = cycle + BUBBLE;
+          if (commit_waiting && slot_ns[serial] % 2 == 0) begin
+            for (int o = slot_base; o < serial; o++)
+              if (slot_open(o) && !slot_may_drop[o] && !slot_shown[o]) begin
+                fail($sformatf("first tone word of slot %0d taken with a commit pending while slot %0d had not closed",
+                               slot_ns[serial], slot_ns[o]));
+                break;
+              end
+            commit_waiting = 1'b0;
+            commit_taken_cycle = cycle;
+          end
+        end
+        slot_tones_in[serial]++;
         if (tone_word.last) begin
           slot_last_tone[serial] = 1'b1;
           slot_tone_cycle[serial] = cycle;
@@ -583,40 +870,30 @@ module rpdcch_tb;
       est_taken = 1'b1;
       est_sent++;
       serial = est_word.serial;
-      if (est_word.first && serial != NO_SLOT && serial >= slot_base) begin
-        est_owner = serial;
-        slot_est_start[serial] = cycle;
+      if (serial != NO_SLOT && serial >= slot_base) begin
+        slot_est_in[serial]++;
+        if (est_word.first) begin
+          est_owner = serial;
+          slot_est_start[serial] = cycle;
+          if (slot_est_wait[serial] > hold_worst)
+            hold_worst = slot_est_wait[serial];
+          if (cycle + BUBBLE > bubble_until)
+            bubble_until = cycle + BUBBLE;
+        end
       end
     end
 
-    // RESULT TRANSFERS
-    if (res_valid && res_ready) begin
-      if (expected.size() == 0) begin
-        fail($sformatf("record %0d: extra record %h", record_index, res_data));
-      end else begin
-        logic [63:0] wanted;
-        wanted = expected.pop_front();
-        if (wanted != res_data)
-          fail($sformatf("record %0d (slot %0d): expected %h, seen %h",
-                         record_index, wanted[52:48], wanted, res_data));
-      end
-      record_index++;
-      if (res_data[63]) begin
-        closing_count++;
-        for (int s = slot_base; s < next_serial; s++)
-          if (slot_announced[s] && slot_search[s] && !slot_freed[s]) begin
-            free_slot(s);
-            if (measure_slots && slot_last_tone[s]) begin
-              slot_measured++;
-              if (cycle - slot_tone_cycle[s] > slot_worst)
-                slot_worst = int'(cycle - slot_tone_cycle[s]);
-            end
-            break;
-          end
-      end else begin
-        dci_count++;
-      end
+    // RESULTS
+    if (res_valid && res_data[63]) begin
+      for (int s = slot_base; s < next_serial; s++)
+        if (slot_open(s) && slot_ns[s] == int'(res_data[52:48])) begin
+          slot_shown[s] = 1'b1;
+          break;
+        end
     end
+    if (res_valid && res_ready)
+      take_record(res_data);
+    sink_high_run = res_ready ? sink_high_run + 1 : 0;
   end
 
   // Result port: a record waiting for res_ready holds still.
@@ -694,10 +971,20 @@ module rpdcch_tb;
     logic [31:0] rdata;
     bit error;
     bit done;
+    bit commit = address[11:2] == ADDR_COMMIT[11:2] && data[0];
+    if (commit)
+      commit_in_flight = 1'b1;
     ptick();
     apb_access(1'b1, address, data, rdata, error, done);
     if (error)
       fail($sformatf("APB write of %h to %h ended with apb_slverr", data, address));
+    if (commit) begin
+      commit_in_flight = 1'b0;
+      if (!error)
+        commit_waiting = 1'b1;
+    end
+    if (address[11:2] == ADDR_STATUS[11:2] && data[3] && !error)
+      lost_expected = 1'b0;
   endtask
 
   task automatic apb_read_word(input logic [11:0] address, output logic [31:0] data);
@@ -729,6 +1016,14 @@ module rpdcch_tb;
       fail($sformatf("unmapped address %h reads %h, expected 0", address, rdata));
   endtask
 
+  task automatic expect_status(input logic [31:0] value, input logic [31:0] mask = 32'hF);
+    apb_expect(ADDR_STATUS, value, mask);
+  endtask
+
+  function automatic logic [31:0] lost_status();
+    return lost_expected ? STATUS_LOST : 32'h0;
+  endfunction
+
   // CASE FILES
   logic [32:0]  info_file   [4];           // the top bit marks a line the file did not fill
   logic [44:0]  apb_file    [MAX_APB];
@@ -750,14 +1045,6 @@ module rpdcch_tb;
   int    slot_est_base  [MAX_SLOTS];
   int    slot_rec_base  [MAX_SLOTS];
   int    slot_rec_count [MAX_SLOTS];
-
-  task automatic require_file(input string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0)
-      fatal($sformatf("case file %s is missing", path));
-    $fclose(handle);
-  endtask
 
   function automatic int filled_lines(input int size, input int kind);
     int lines = 0;
@@ -793,12 +1080,6 @@ module rpdcch_tb;
 
     case_name = name;
     folder = {case_root, "/", name, "/"};
-    require_file({folder, "case.hex"});
-    require_file({folder, "apb.hex"});
-    require_file({folder, "slots.hex"});
-    require_file({folder, "tone.hex"});
-    require_file({folder, "est.hex"});
-    require_file({folder, "records.hex"});
 
     foreach (info_file[i]) info_file[i] = {1'b1, 32'h0};
     foreach (apb_file[i]) apb_file[i] = {1'b1, 44'h0};
@@ -810,7 +1091,7 @@ module rpdcch_tb;
     $readmemh({folder, "case.hex"}, info_file);
     foreach (info_file[i])
       if (info_file[i][32])
-        fatal($sformatf("case %s: case.hex has fewer than 4 lines", name));
+        fatal($sformatf("case %s: case.hex is missing or has fewer than 4 lines", name));
     case_apb = int'(info_file[0][31:0]);
     case_slots = int'(info_file[1][31:0]);
     case_records = int'(info_file[2][31:0]);
@@ -847,7 +1128,7 @@ module rpdcch_tb;
     if (case_slots == 0 || slot_number_of[0] % 2 != 0)
       fatal($sformatf("case %s: the first slot is not even", name));
 
-    // Records are grouped by slot; each searched slot ends with its closing record.
+    // Records are grouped by slot; each searched slot ends with its own closing record.
     closing = 0;
     slot = 0;
     for (int i = 0; i < case_slots; i++) begin
@@ -861,9 +1142,10 @@ module rpdcch_tb;
         slot_rec_base[slot] = r;
       slot_rec_count[slot]++;
       if (record_file[r][63]) begin
-        if (int'(record_file[r][52:48]) != slot_number_of[slot])
-          fatal($sformatf("case %s: closing record %0d is for slot %0d, not %0d",
-                          name, r, record_file[r][52:48], slot_number_of[slot]));
+        if (int'(record_file[r][52:48]) != slot_number_of[slot]
+            || record_file[r][62] || int'(record_file[r][5:0]) != slot_rec_count[slot] - 1)
+          fatal($sformatf("case %s: closing record %0d (%h) does not close slot %0d", name, r,
+                          record_file[r][63:0], slot_number_of[slot]));
         closing++;
         slot++;
       end
@@ -895,22 +1177,13 @@ module rpdcch_tb;
       apb_write_word(case_apb_address(i), case_apb_data(i));
   endtask
 
-  task automatic expect_slot(input int index);
-    for (int r = 0; r < slot_rec_count[index]; r++)
-      expected.push_back(record_file[slot_rec_base[index] + r][63:0]);
-  endtask
-
-  task automatic expect_closing(input int number, input int count, input bit overrun);
-    logic [63:0] record = '0;
-    record[63] = 1'b1;
-    record[62] = overrun;
-    record[52:48] = number[4:0];
-    record[5:0] = count[5:0];
-    expected.push_back(record);
-  endtask
-
-  function automatic int slot_dcis(input int index);
-    return slot_rec_count[index] > 0 ? slot_rec_count[index] - 1 : 0;
+  // DCI records the model gives for slot `index` up to and including candidate `last`.
+  function automatic int model_dcis_through(input int index, input int last);
+    int count = 0;
+    for (int r = 0; r < slot_rec_count[index] - 1; r++)
+      if (record_candidate(record_file[slot_rec_base[index] + r][63:0]) <= last)
+        count++;
+    return count;
   endfunction
 
   // PLAYERS
@@ -921,98 +1194,126 @@ module rpdcch_tb;
       tick();
   endtask
 
-  task automatic announce(input int number, input bit search, output int serial);
+  // Announces a slot. With `from_model` its DCI records are the model's for case slot `index`,
+  // else it owes none. `withdraw` lowers the words still waiting as slot_valid rises.
+  task automatic announce(input int index, input int number, input bit search, input bit from_model,
+                          input bit withdraw, output int serial);
     serial = next_serial;
-    next_serial++;
-    if (next_serial >= MAX_SERIAL)
+    if (serial >= MAX_SERIAL - 1)
       fatal("too many slots for the bench");
+    clear_slot(serial);
+    slot_ns[serial] = number;
+    slot_search[serial] = search;
+    slot_measure[serial] = measure_slots;
+    slot_est_full[serial] = index >= 0 ? slot_beats[index] : 0;
+    slot_exp_base[serial] = expect_pool.size();
+    if (search && from_model && index >= 0)
+      for (int r = 0; r < slot_rec_count[index] - 1; r++) begin
+        expect_pool.push_back(record_file[slot_rec_base[index] + r][63:0]);
+        slot_exp_count[serial]++;
+      end
+    next_serial++;
+
     slot_request_number = number;
     slot_request_serial = serial;
-    slot_request_search = search;
+    slot_request_withdraw = withdraw;
     slot_request = 1'b1;
     while (announced_serial != serial && !traffic_abort)
       tick();
   endtask
 
-  task automatic push_estimates(input int index, input int serial);
-    for (int b = 0; b < slot_beats[index]; b++)
+  task automatic send_tones(input int index, input int serial, input int first, input int count);
+    for (int w = first; w < first + count; w++)
+      push_tone(tone_file[slot_tone_base[index] + w][128:0], serial, w == slot_tones[index] - 1);
+  endtask
+
+  task automatic send_estimates(input int index, input int serial, input int first, input int count);
+    for (int b = first; b < first + count; b++)
       push_est(est_file[slot_est_base[index] + b][128:0], serial);
   endtask
 
-  // Plays one slot of the loaded case once the previous slot's words are all taken.
-  task automatic play_slot(input int index, input int number, input int tone_limit,
-                           input bit send_est, input bit search, input int est_lag, output int serial);
-    int tones;
-
-    tones = tone_limit < 0 ? slot_tones[index] : tone_limit;
-    serial = -1;
-    wait_streams_idle();
-    if (traffic_abort)
+  // Slots that may have been dropped stay open until the block is idle with nothing left to send.
+  task automatic settle_drops();
+    logic [31:0] status;
+    apb_read_word(ADDR_STATUS, status);
+    if (status[2] || res_valid)
       return;
-    announce(number, search, serial);
-    if (traffic_abort)
+    ticks(SETTLE);
+    if (!droppable_only() || res_valid)
       return;
-
-    for (int w = 0; w < tones; w++)
-      push_tone(tone_file[slot_tone_base[index] + w][128:0], serial, tone_limit < 0 && w == tones - 1);
-    if (send_est && !case_flags[0])
-      push_estimates(index, serial);
-
-    // DMRS-style estimates follow the last tone word.
-    if (send_est && case_flags[0]) begin
-      wait_streams_idle();
-      if (traffic_abort)
-        return;
-      ticks(est_lag > slot_beats[index] ? est_lag - slot_beats[index] : 0);
-      push_estimates(index, serial);
-    end
-  endtask
-
-  // With +spaced each slot waits for the closing record of the one before, so no stream is held.
-  task automatic play_case(input int est_lag);
-    int serial = -1;
-    for (int i = 0; i < case_slots && !traffic_abort; i++) begin
-      if (spaced && case_search && serial >= 0)
-        wait_closed(serial);
-      play_slot(i, slot_number_of[i], -1, 1'b1, case_search, est_lag, serial);
-    end
-    wait_streams_idle();
-  endtask
-
-  task automatic wait_closed(input int serial);
-    int waited = 0;
-    while (!slot_freed[serial] && !traffic_abort) begin
-      tick();
-      waited++;
-      if (waited > 30000)
-        fatal($sformatf("slot %0d got no closing record", slot_ns[serial]));
-    end
-  endtask
-
-  function automatic bit slots_open();
     for (int s = slot_base; s < next_serial; s++)
-      if (slot_announced[s] && slot_search[s] && !slot_freed[s])
-        return 1'b1;
-    return 1'b0;
-  endfunction
+      if (slot_open(s))
+        resolve_drop(s);
+  endtask
 
-  // Waits for every expected record and every announced slot's closing record. Fails when no
-  // record arrives for `limit` cycles.
-  task automatic wait_records(input int limit = 30000);
-    int idle = 0;
+  task automatic wait_ended(input int serial);
+    longint progress = cycle;
     int seen = record_index;
-    while (expected.size() > 0 || slots_open()) begin
-      tick();
-      idle = record_index == seen ? idle + 1 : 0;
-      seen = record_index;
-      if (idle > limit) begin
-        if (expected.size() > 0)
-          fatal($sformatf("%0d records missing, the next expected is %h", expected.size(), expected[0]));
-        else
-          fatal("a slot got no closing record");
+    while (slot_open(serial) && !traffic_abort) begin
+      if (slot_may_drop[serial] && droppable_only())
+        settle_drops();
+      else
+        tick();
+      if (record_index != seen) begin
+        seen = record_index;
+        progress = cycle;
       end
+      if (cycle - progress > NO_PROGRESS)
+        fatal($sformatf("slot %0d got no closing record (%0d of %0d DCI records seen)",
+                        slot_ns[serial], slot_dcis_seen[serial], slot_exp_count[serial]));
     end
-    ticks(1000);
+  endtask
+
+  task automatic wait_records();
+    int s;
+    while (!traffic_abort) begin
+      s = oldest_open(slot_base);
+      if (s < 0)
+        break;
+      wait_ended(s);
+    end
+    ticks(200);
+  endtask
+
+  task automatic wait_dcis(input int serial, input int count);
+    longint start = cycle;
+    while (slot_dcis_seen[serial] < count && slot_open(serial)) begin
+      tick();
+      if (cycle - start > NO_PROGRESS)
+        fatal($sformatf("slot %0d sent %0d of the first %0d DCI records", slot_ns[serial],
+                        slot_dcis_seen[serial], count));
+    end
+  endtask
+
+  // Plays the loaded case. Each slot is announced after the last words of the one before.
+  task automatic play_case(input int mode, input int est_lag);
+    int serial;
+    int previous = -1;
+
+    for (int i = 0; i < case_slots && !traffic_abort; i++) begin
+      wait_streams_idle();
+      if (mode == SPACED && previous >= 0)
+        wait_ended(previous);
+      if (traffic_abort)
+        break;
+      announce(i, slot_number_of[i], case_search, 1'b1, 1'b0, serial);
+      if (traffic_abort)
+        break;
+      send_tones(i, serial, 0, slot_tones[i]);
+
+      // DMRS-style estimates follow the last tone word.
+      if (case_flags[0]) begin
+        wait_streams_idle();
+        ticks(est_lag > slot_beats[i] ? est_lag - slot_beats[i] : 0);
+      end
+      if (mode == OVERLAPPED && previous >= 0)
+        wait_ended(previous);
+      if (traffic_abort)
+        break;
+      send_estimates(i, serial, 0, slot_beats[i]);
+      previous = serial;
+    end
+    wait_streams_idle();
   endtask
 
   task automatic check_counters();
@@ -1020,15 +1321,13 @@ module rpdcch_tb;
     apb_expect(ADDR_DCIS, 32'(dci_count & 64'hFFFF));
   endtask
 
-  task automatic play_cases(input string names[$], input int est_lag);
+  task automatic run_cases(input string names[$], input int mode, input int est_lag);
     foreach (names[n]) begin
       load_case(names[n]);
       configure_case();
-      for (int i = 0; i < case_slots; i++)
-        expect_slot(i);
-      play_case(est_lag);
+      play_case(mode, est_lag);
       wait_records();
-      apb_expect(ADDR_STATUS, 32'h0);
+      expect_status(lost_status());
     end
     check_counters();
   endtask
@@ -1062,7 +1361,7 @@ module rpdcch_tb;
     end
     check_restart = 1'b1;
     hold_core_reset();
-    while (!(rst_n && core_high_edges >= 3))
+    while (!(rst_n && core_high_edges > RESET_WAKE))
       tick();
     check_restart = 1'b0;
     tone_flush = 1'b1;
@@ -1106,23 +1405,30 @@ module rpdcch_tb;
     bit done;
     longint base;
 
-    // Around the fall: from the first edge after it, the core is in reset.
-    for (int j = -6; j <= 3; j++) begin
-      logic [31:0] value = 32'h0001_0000 + j + 100;
-      ptick();
-      base = pcycle + 8;
-      fork
-        timed_core_reset(base);
-        begin
-          wait_pcycle(base + j - 1);
-          apb_access(1'b1, ADDR_NOISE, value, rdata, error, done);
-        end
-      join
-      if (j >= 1 && !error)
-        fail($sformatf("write %0d cycles after the core reset fell ended without apb_slverr", j));
-      wait_pcycle(base + 11 + APB_FREE_AFTER_RESET + 8);
-      apb_expect(ADDR_NOISE, 32'h0);
-    end
+    // Around the fall: from the first edge after it, the core is in reset. An access already
+    // acknowledged may end OKAY, and a read then returns the value from before the reset.
+    for (int j = -6; j <= 3; j++)
+      for (int kind = 0; kind < 2; kind++) begin
+        logic [31:0] value = 32'h0001_0000 + 16 * (j + 8) + kind;
+        if (kind == 1)
+          apb_write_word(ADDR_NOISE, value);
+        ptick();
+        base = pcycle + 8;
+        fork
+          timed_core_reset(base);
+          begin
+            wait_pcycle(base + j - 1);
+            apb_access(kind == 0, ADDR_NOISE, value, rdata, error, done);
+          end
+        join
+        if (j >= 1 && !error)
+          fail($sformatf("%s %0d cycles after the core reset fell ended without apb_slverr",
+                         kind == 0 ? "write" : "read", j));
+        if (kind == 1 && !error && rdata != value)
+          fail($sformatf("read ending OKAY across the core reset fall returned %h, expected %h", rdata, value));
+        wait_pcycle(base + 11 + APB_FREE_AFTER_RESET + 8);
+        apb_expect(ADDR_NOISE, 32'h0);
+      end
 
     // Around the rise: accesses in the first four cycles after it may go either way.
     for (int j = -2; j <= 6; j++) begin
@@ -1200,29 +1506,86 @@ module rpdcch_tb;
     end
   endtask
 
-  // STATUS CHECKS
-  task automatic expect_status(input logic [31:0] value, input logic [31:0] mask = 32'hF);
-    apb_expect(ADDR_STATUS, value, mask);
-  endtask
-
   // RUNS
   task automatic run_workload(input string names[$], input int est_lag);
     measure_slots = 1'b1;
-    play_cases(names, est_lag);
+    run_cases(names, SPACED, est_lag);
     if (slot_measured == 0)
       fail("no slot was measured");
     else if (slot_worst > SLOT_BOUND)
       fail($sformatf("slot took %0d cycles, the bound is %0d", slot_worst, SLOT_BOUND));
   endtask
 
+  // Each slot is announced right after the last words of the one before, and its estimates come
+  // at once or after a random delay, so older searches are met while waiting or combining.
+  task automatic play_spread(input int longest);
+    int serial;
+    for (int i = 0; i < case_slots; i++) begin
+      wait_streams_idle();
+      announce(i, slot_number_of[i], case_search, 1'b1, 1'b0, serial);
+      send_tones(i, serial, 0, slot_tones[i]);
+      if (i > 0 && $urandom_range(2) != 0)
+        ticks($urandom_range(longest, 100));
+      send_estimates(i, serial, 0, slot_beats[i]);
+    end
+    wait_streams_idle();
+  endtask
+
+  // Stalls first on slots spaced so that none gives way, then on slots that meet older searches.
   task automatic run_backpressure();
-    string names[$] = '{"workload"};
+    int first;
+    int normal = 0;
+    int cut = 0;
+    int dropped = 0;
+
     sink_random = 1'b1;
     stream_gap = 10;
-    play_cases(names, 0);
-    if (est_hold_cycles == 0)
-      fail("est_ready never held an est_first beat while the result port stalled");
-    $display("held cycles: tone %0d, est_first %0d", tone_hold_cycles, est_hold_cycles);
+    run_cases('{"workload"}, OVERLAPPED, 0);
+
+    // CLOSE SLOTS UNDER STALLS
+    load_case("workload");
+    configure_case();
+    first = next_serial;
+    play_spread(3000);
+    wait_records();
+    for (int s = first; s < next_serial; s++)
+      if (slot_dropped[s])
+        dropped++;
+      else if (slot_overrun[s])
+        cut++;
+      else
+        normal++;
+    if (cut == 0 || dropped == 0)
+      fail($sformatf("slots sent close together: %0d cut short and %0d dropped, expected some of each", cut, dropped));
+    expect_status(lost_status());
+    if (lost_expected) begin
+      apb_write_word(ADDR_STATUS, STATUS_LOST);
+      expect_status(32'h0);
+    end
+    check_counters();
+    $display("close slots: %0d normal, %0d cut short, %0d dropped; longest hold %0d cycles",
+             normal, cut, dropped, hold_worst);
+  endtask
+
+  // STATUS while a commit waits: BUSY only means something while the older slot is surely open.
+  task automatic expect_pending_busy(input int older);
+    logic [31:0] status;
+    apb_read_word(ADDR_STATUS, status);
+    if (!status[0])
+      fail($sformatf("STATUS %h: COMMIT_PENDING low before an even slot took the commit", status));
+    if (!status[2] && slot_open(older))
+      fail($sformatf("STATUS %h: BUSY low while slot %0d searches", status, slot_ns[older]));
+    if (status[1] || status[3])
+      fail($sformatf("STATUS %h: REFUSED or SLOT_LOST set", status));
+  endtask
+
+  // The first tone word of even slot c waits while older slot p has not closed.
+  task automatic expect_commit_hold(input int c, input int p);
+    while (slot_tones_in[c] == 0 && slot_tone_wait[c] < BUBBLE + 8)
+      tick();
+    bench_check(slot_open(p) || slot_tones_in[c] == 0,
+                $sformatf("slot %0d closed before slot %0d sent its first tone word", slot_ns[p], slot_ns[c]));
+    expect_pending_busy(p);
   endtask
 
   task automatic run_config();
@@ -1230,9 +1593,11 @@ module rpdcch_tb;
     logic [11:0] unmapped[$] = '{12'h01C, 12'h034, 12'h038, 12'h03C, 12'h0C0, 12'h0FC, 12'h10C,
                                  12'h110, 12'h1FC, 12'h200, 12'h300, 12'h404, 12'h804, 12'hFFC};
     logic [31:0] value;
-    int serial;
-    int first_serial;
-    bit commit_written;
+    logic [31:0] rnti0;
+    int serial[4];
+    int held;
+    int filler;
+    bit pending;
 
     rw_address = '{ADDR_CTRL, ADDR_REGION, ADDR_SIZES, ADDR_SCALE, ADDR_NOISE, ADDR_CAND_COUNT};
     for (int i = 0; i < 4; i++)
@@ -1295,8 +1660,7 @@ module rpdcch_tb;
       fatal("case refused must not give records");
     configure_case();
     expect_status(STATUS_PENDING);
-    play_case(0);
-    wait_streams_idle();
+    play_case(OVERLAPPED, 0);
     ticks(2000);
     expect_status(STATUS_REFUSED);
     apb_write_word(ADDR_STATUS, STATUS_PENDING | STATUS_BUSY | STATUS_LOST);
@@ -1306,13 +1670,11 @@ module rpdcch_tb;
 
     // COMMIT AND DECODE
     load_case("short");
-    if (case_slots < 4)
-      fatal("case short needs four slots for the configuration run");
+    if (case_slots < 4 || !case_flags[0])
+      fatal("case short needs four slots with estimates after the tones for the configuration run");
     configure_case();
     expect_status(STATUS_PENDING);
-    for (int i = 0; i < case_slots; i++)
-      expect_slot(i);
-    play_case(0);
+    play_case(OVERLAPPED, 0);
     wait_records();
     expect_status(32'h0);
 
@@ -1324,109 +1686,201 @@ module rpdcch_tb;
     expect_status(STATUS_PENDING);
     apb_expect(ADDR_SIZES, {value[31:7], 7'd65} & register_mask(ADDR_SIZES));
     apb_expect(ADDR_COMMIT, 32'h0);
-    for (int i = 0; i < case_slots; i++)
-      expect_slot(i);
-    play_case(0);
+    play_case(OVERLAPPED, 0);
     wait_records();
     expect_status(STATUS_REFUSED);
     apb_write_word(ADDR_STATUS, STATUS_REFUSED);
     expect_status(32'h0);
     apb_write_word(ADDR_SIZES, value);
 
-    // PENDING COMMIT
-    // RNTI0 is switched off and committed during the first search. Slot 2 is announced while
-    // slot 1 still waits or combines, so the copy is put off and this subframe decodes as before.
-    for (int i = 0; i < case_slots; i++)
-      expect_slot(i);
-    first_serial = next_serial;
-    commit_written = 1'b0;
-    fork
-      begin
-        play_slot(0, slot_number_of[0], -1, 1'b1, 1'b1, 0, serial);
-        play_slot(1, slot_number_of[1], -1, 1'b1, 1'b1, 0, serial);
-        wait_streams_idle();
-        while (!commit_written)
-          tick();
-        if (slot_freed[serial])
-          fail("bench: slot 1 closed before slot 2 was announced");
-        for (int i = 2; i < case_slots; i++)
-          play_slot(i, slot_number_of[i], -1, 1'b1, 1'b1, 0, serial);
-        wait_streams_idle();
-      end
-      begin
-        while (!(next_serial > first_serial && slot_last_tone[first_serial]))
-          tick();
-        apb_write_word(ADDR_RNTI0, 32'h0);
-        apb_write_word(ADDR_COMMIT, 32'h1);
-        commit_written = 1'b1;
-        expect_status(STATUS_PENDING | STATUS_BUSY);
-      end
-    join
-    expect_status(STATUS_PENDING | STATUS_BUSY, STATUS_PENDING);
-    wait_records();
-    expect_status(STATUS_PENDING);
-
-    // The next even slot finds the block idle, takes the commit and matches no RNTI.
-    expect_closing((slot_number_of[0] + 4) % 20, 0, 1'b0);
-    play_slot(0, (slot_number_of[0] + 4) % 20, -1, 1'b1, 1'b1, 0, serial);
+    // COMMIT DURING A SEARCH
+    // RNTI0 is switched off and committed while slot 0 searches. Slot 1 still uses the old set;
+    // the first tone word of slot 2 waits for slots 0 and 1, and the copy is then made.
+    rnti0 = case_register(ADDR_RNTI0);
+    announce(0, slot_number_of[0], 1'b1, 1'b1, 1'b0, serial[0]);
+    send_tones(0, serial[0], 0, slot_tones[0]);
     wait_streams_idle();
-    expect_status(32'h0, STATUS_PENDING | STATUS_REFUSED | STATUS_LOST);
+    send_estimates(0, serial[0], 0, slot_beats[0]);
+    apb_write_word(ADDR_RNTI0, 32'h0);
+    apb_write_word(ADDR_COMMIT, 32'h1);
+    bench_check(slot_open(serial[0]), "slot 0 closed before the commit was written");
+    expect_pending_busy(serial[0]);
+    wait_streams_idle();
+
+    announce(1, slot_number_of[1], 1'b1, 1'b1, 1'b0, serial[1]);
+    send_tones(1, serial[1], 0, slot_tones[1]);
+    wait_streams_idle();
+    send_estimates(1, serial[1], 0, slot_beats[1]);
+    wait_streams_idle();
+
+    announce(2, slot_number_of[2], 1'b1, 1'b0, 1'b0, serial[2]);
+    send_tones(2, serial[2], 0, slot_tones[2]);
+    expect_commit_hold(serial[2], serial[1]);
+    wait_streams_idle();
+    bench_check(commit_taken_cycle == slot_tone_start[serial[2]], "the commit was not taken by slot 2");
+    expect_status(32'h0, STATUS_PENDING);
+
+    // COMMIT HELD OVER A WITHDRAWN EVEN SLOT
+    // RNTI0 is switched on again while slot 2 searches, so slot 3 still matches nothing. The
+    // first tone word of slot 4 is held behind slot 3 and withdrawn when slot 5 is announced, so
+    // the copy waits for the next even slot that sends tones.
+    apb_write_word(ADDR_RNTI0, rnti0);
+    apb_write_word(ADDR_COMMIT, 32'h1);
+    wait_ended(serial[1]);
+    send_estimates(2, serial[2], 0, slot_beats[2]);
+    wait_streams_idle();
+
+    announce(3, slot_number_of[3], 1'b1, 1'b0, 1'b0, serial[3]);
+    send_tones(3, serial[3], 0, slot_tones[3]);
+    wait_streams_idle();
+    wait_ended(serial[2]);
+    send_estimates(3, serial[3], 0, slot_beats[3]);
+    wait_streams_idle();
+
+    announce(0, (slot_number_of[3] + 1) % 20, 1'b1, 1'b0, 1'b0, held);
+    send_tones(0, held, 0, slot_tones[0]);
+    expect_commit_hold(held, serial[3]);
+    pending = slot_tones_in[held] == 0;
+    announce(-1, (slot_number_of[3] + 2) % 20, 1'b1, 1'b0, 1'b1, filler);
+    if (!slot_dropped[held])
+      fail($sformatf("slot %0d was not dropped by the next slot_valid", slot_ns[held]));
+    if (tone_withdrawn == 0)
+      fail("no tone word was waiting at slot_valid to be withdrawn");
+    for (int n = (slot_number_of[3] + 3) % 20; n != slot_number_of[0]; n = (n + 1) % 20) begin
+      ticks(8);
+      announce(-1, n, 1'b1, 1'b0, 1'b0, filler);
+    end
+    ticks(8);
+    expect_status((pending ? STATUS_PENDING : 32'h0) | lost_status(), STATUS_PENDING | STATUS_LOST | STATUS_REFUSED);
+
+    // The next subframe takes the commit and matches RNTI0 again.
+    for (int i = 0; i < 2; i++) begin
+      wait_streams_idle();
+      announce(i, slot_number_of[i], 1'b1, 1'b1, 1'b0, serial[i]);
+      send_tones(i, serial[i], 0, slot_tones[i]);
+      wait_streams_idle();
+      if (i == 0)
+        wait_ended(serial[3]);
+      else
+        wait_ended(serial[0]);
+      send_estimates(i, serial[i], 0, slot_beats[i]);
+    end
+    wait_streams_idle();
+    bench_check(!pending || commit_taken_cycle == slot_tone_start[serial[0]], "the commit was not taken by slot 0");
     wait_records();
+    expect_status(STATUS_LOST);
+    apb_write_word(ADDR_STATUS, STATUS_LOST);
     expect_status(32'h0);
-    apb_expect(ADDR_RNTI0, 32'h0);
+    apb_expect(ADDR_RNTI0, rnti0);
     apb_expect(ADDR_SIZES, value & register_mask(ADDR_SIZES));
     check_counters();
   endtask
 
+  // Each way in which new data, or its absence, ends an older slot early.
   task automatic run_overrun();
-    int serial[4];
-    int dcis;
+    int slot[8];
+    int early;
+    int through;
+    int partial;
 
     load_case("workload");
-    if (case_slots < 4)
-      fatal("case workload needs four slots for the overrun run");
+    if (case_slots < 8 || case_flags[0] || slot_beats[0] != 8 * BEATS_PER_PRB)
+      fatal("case workload needs eight slots of 8 PRBs with estimates beside the tones for the overrun run");
+    partial = 6 * BEATS_PER_PRB;
     configure_case();
 
-    // Slot 0 is dropped after half its tones.
-    play_slot(0, slot_number_of[0], slot_tones[0] / 2, 1'b0, 1'b1, 0, serial[0]);
+    // CUT SHORT WHILE A CANDIDATE COMBINES
+    // Slot 16 gets the estimates of PRBs 0 to 5 only, so its search stops before candidate 9
+    // (PRBs 6 and 7). The rest arrive once candidate 8 has been decoded, candidate 9 starts
+    // combining, and the est_first beat of slot 17 must wait until it is done.
+    early = model_dcis_through(0, 8);
+    through = model_dcis_through(0, 9);
+    bench_check(early > 0, "slot 16 of case workload has no DCI up to candidate 8 to wait for");
+    announce(0, slot_number_of[0], 1'b1, 1'b1, 1'b0, slot[0]);
+    send_tones(0, slot[0], 0, slot_tones[0]);
+    send_estimates(0, slot[0], 0, partial);
+    wait_dcis(slot[0], early);
+    ticks(200);
+    bench_check(slot_open(slot[0]), "slot 16 closed while estimates were missing");
+    send_estimates(0, slot[0], partial, slot_beats[0] - partial);
     wait_streams_idle();
 
-    // Slot 1 is complete.
-    expect_slot(1);
-    play_slot(1, slot_number_of[1], -1, 1'b1, 1'b1, 0, serial[1]);
-    if (!slot_dropped[serial[0]])
-      fail($sformatf("bench: slot %0d was not dropped", slot_number_of[0]));
+    announce(1, slot_number_of[1], 1'b1, 1'b1, 1'b0, slot[1]);
+    send_tones(1, slot[1], 0, slot_tones[1]);
+    ticks(12);
+    send_estimates(1, slot[1], 0, slot_beats[1]);
+    wait_ended(slot[0]);
+    if (!slot_closed[slot[0]] || !slot_overrun[slot[0]] || slot_dcis_seen[slot[0]] != through)
+      fail($sformatf("slot %0d: expected a closing record with the overrun bit after %0d DCI records, saw %0d",
+                     slot_ns[slot[0]], through, slot_dcis_seen[slot[0]]));
+    if (slot_est_wait[slot[1]] <= BUBBLE)
+      fail($sformatf("est_first of slot %0d waited %0d cycles while slot %0d combined candidate 9",
+                     slot_ns[slot[1]], slot_est_wait[slot[1]], slot_ns[slot[0]]));
+    wait_ended(slot[1]);
 
-    // Slot 2 gets no estimates, so its search stops when slot 3 is announced.
-    expect_closing(slot_number_of[2], 0, 1'b1);
-    play_slot(2, slot_number_of[2], -1, 1'b0, 1'b1, 0, serial[2]);
-
-    // Slot 3 must wait while slot 1 is still combining.
-    expect_slot(3);
-    play_slot(3, slot_number_of[3], -1, 1'b1, 1'b1, 0, serial[3]);
+    // DROPS WHILE A LONG SEARCH RUNS
+    // Slot 19 sends tones only and waits behind slot 18. Slot 0 sends nothing and is dropped by
+    // the next slot_valid. The first tone word of slot 1 then takes the half of the waiting slot
+    // 19. Neither dropped slot holds the estimate store, so slot 18 must end normally.
+    announce(2, slot_number_of[2], 1'b1, 1'b1, 1'b0, slot[2]);
+    send_tones(2, slot[2], 0, slot_tones[2]);
+    send_estimates(2, slot[2], 0, slot_beats[2]);
     wait_streams_idle();
-    if (slot_tone_start[serial[3]] - slot_seen_cycle[serial[3]] < HOLD_MIN)
-      fail($sformatf("tones of slot %0d taken %0d cycles after its slot_valid while slot %0d was combining",
-                     slot_number_of[3], slot_tone_start[serial[3]] - slot_seen_cycle[serial[3]], slot_number_of[1]));
-    if (slot_est_start[serial[3]] - slot_seen_cycle[serial[3]] < HOLD_MIN)
-      fail($sformatf("estimates of slot %0d taken %0d cycles after its slot_valid while slot %0d was combining",
-                     slot_number_of[3], slot_est_start[serial[3]] - slot_seen_cycle[serial[3]], slot_number_of[1]));
+    announce(3, slot_number_of[3], 1'b1, 1'b1, 1'b0, slot[3]);
+    send_tones(3, slot[3], 0, slot_tones[3]);
+    wait_streams_idle();
+    announce(4, slot_number_of[4], 1'b1, 1'b1, 1'b0, slot[4]);
+    ticks(4);
+    announce(5, slot_number_of[5], 1'b1, 1'b1, 1'b0, slot[5]);
+    if (!slot_dropped[slot[4]])
+      fail($sformatf("slot %0d was not dropped by the next slot_valid", slot_ns[slot[4]]));
+    send_tones(5, slot[5], 0, slot_tones[5]);
+    while (!slot_tone_seen[slot[5]])
+      tick();
+    bench_check(slot_may_drop[slot[3]] && !slot_may_normal[slot[3]] && !slot_may_cut[slot[3]],
+                "slot 19 was not certainly waiting when slot 1 sent its first tone word");
+    wait_streams_idle();
+    wait_ended(slot[2]);
+    if (slot_overrun[slot[2]])
+      fail($sformatf("slot %0d was cut short although the dropped slots %0d and %0d held neither its half nor its estimates",
+                     slot_ns[slot[2]], slot_ns[slot[3]], slot_ns[slot[4]]));
+    send_estimates(5, slot[5], 0, slot_beats[5]);
+    wait_ended(slot[5]);
+    if (!slot_dropped[slot[3]])
+      fail($sformatf("slot %0d was not dropped", slot_ns[slot[3]]));
+
+    // SEARCH STOPPED BY MISSING ESTIMATES
+    // Slot 2 gets the estimates of PRBs 0 to 5 only; announcing slot 3 means the rest never come.
+    early = model_dcis_through(6, 8);
+    bench_check(early > 0, "slot 2 of case workload has no DCI up to candidate 8 to wait for");
+    wait_streams_idle();
+    announce(6, slot_number_of[6], 1'b1, 1'b1, 1'b0, slot[6]);
+    send_tones(6, slot[6], 0, slot_tones[6]);
+    send_estimates(6, slot[6], 0, partial);
+    wait_dcis(slot[6], early);
+    ticks(200);
+    wait_streams_idle();
+    bench_check(slot_open(slot[6]), "slot 2 closed while estimates were missing");
+    announce(7, slot_number_of[7], 1'b1, 1'b1, 1'b0, slot[7]);
+    send_tones(7, slot[7], 0, slot_tones[7]);
+    send_estimates(7, slot[7], 0, slot_beats[7]);
     wait_records();
+    if (!slot_closed[slot[6]] || !slot_overrun[slot[6]] || slot_dcis_seen[slot[6]] != early)
+      fail($sformatf("slot %0d: expected a closing record with the overrun bit after %0d DCI records, saw %0d",
+                     slot_ns[slot[6]], early, slot_dcis_seen[slot[6]]));
 
+    // STATUS
     expect_status(STATUS_LOST);
     apb_write_word(ADDR_STATUS, STATUS_PENDING | STATUS_REFUSED | STATUS_BUSY);
     expect_status(STATUS_LOST);
     apb_write_word(ADDR_STATUS, STATUS_LOST);
     expect_status(32'h0);
-    dcis = slot_dcis(1) + slot_dcis(3);
-    if (closing_count != 3 || dci_count != dcis)
-      fail($sformatf("bench counted %0d closing and %0d DCI records, expected 3 and %0d",
-                     closing_count, dci_count, dcis));
     check_counters();
+    $display("overrun: longest hold %0d cycles, est_first of slot %0d waited %0d", hold_worst,
+             slot_ns[slot[1]], slot_est_wait[slot[1]]);
   endtask
 
   task automatic run_resets();
-    string names[$] = '{"short"};
     int first_serial;
 
     // APB AROUND RESETS
@@ -1438,11 +1892,9 @@ module rpdcch_tb;
     // candidates with E below 3K, which must not see any soft value from before the reset.
     load_case("elens");
     configure_case();
-    for (int i = 0; i < case_slots; i++)
-      expect_slot(i);
     first_serial = next_serial;
     fork
-      play_case(0);
+      play_case(OVERLAPPED, 0);
       begin
         while (!(next_serial > first_serial + 1 && announced_serial == first_serial + 1))
           tick();
@@ -1458,10 +1910,8 @@ module rpdcch_tb;
     // APB RESET IN MID-TRAFFIC
     load_case("short");
     configure_case();
-    for (int i = 0; i < case_slots; i++)
-      expect_slot(i);
     fork
-      play_case(0);
+      play_case(OVERLAPPED, 0);
       begin
         logic [31:0] rdata;
         bit error;
@@ -1488,11 +1938,9 @@ module rpdcch_tb;
     // BOTH RESETS IN MID-TRAFFIC
     load_case("short");
     configure_case();
-    for (int i = 0; i < case_slots; i++)
-      expect_slot(i);
     first_serial = next_serial;
     fork
-      play_case(0);
+      play_case(OVERLAPPED, 0);
       begin
         logic [31:0] rdata;
         bit error;
@@ -1527,13 +1975,11 @@ module rpdcch_tb;
     apb_expect(ADDR_STATUS, 32'h0);
 
     // CLEAN SUBFRAMES AFTER THE RESETS
-    play_cases(names, 0);
+    run_cases('{"short"}, OVERLAPPED, 0);
   endtask
 
   // MAIN
   initial begin : main
-    string names[$];
-
     #0;
     $display("run %s, seed %0d, clk %0.3f ns, pclk phase %0.2f ns", test_name, seed, period_ns, pclk_phase_ns);
     start_run();
@@ -1542,8 +1988,10 @@ module rpdcch_tb;
       "workload":     run_workload('{"workload"}, 0);
       "sizes":        run_workload('{"sizes"}, 0);
       "dmrs":         run_workload('{"dmrs"}, ESTIMATE_LAG);
-      "reg":          run_workload('{"reg", "reg_start1", "reg_start2", "reg_small"}, 0);
-      "cases":        run_workload('{"elens", "rnti1", "rnti4", "lowgain", "short"}, 0);
+      "reg":          run_cases('{"reg", "reg_start1", "reg_start2", "reg_small"}, OVERLAPPED, 0);
+      "elens":        run_cases('{"elens", "short"}, OVERLAPPED, 0);
+      "cases":        run_cases('{"rnti1", "rnti4", "lowgain"}, OVERLAPPED, 0);
+      "overwrite":    run_cases('{"sizes", "short", "sizes"}, OVERLAPPED, 0);
       "config":       run_config();
       "backpressure": run_backpressure();
       "resets":       run_resets();
@@ -1556,7 +2004,8 @@ module rpdcch_tb;
       $display("FIGURE passthrough_cycles %0d", pt_latency);
     if (slot_measured > 0)
       $display("FIGURE slot_cycles %0d", slot_worst);
-    $display("records %0d, closing %0d, DCI %0d, %0d cycles", record_index, closing_count, dci_count, cycle);
+    $display("records %0d, closing %0d, DCI %0d, dropped %0d, %0d cycles", record_index, closing_count,
+             dci_count, dropped_count, cycle);
     if (error_count > 0)
       $display("BENCH FAIL %s: %0d errors", test_name, error_count);
     else
