@@ -113,24 +113,26 @@ module cand_gather
   assign slot_odd = slot_number_q[0];
 
   // SLOT RECORDS
-  // Every announced slot gets a sequence number, which identifies the owner of the
-  // estimate store. Three bits cover the at most four slots alive at once.
+  // Records carry flags rather than a slot count, which could wrap while a stalled search
+  // runs. owner marks the slot whose est_first beat was taken last, and later says that a
+  // slot has been announced since, so a record with later low is the current slot.
   logic            receiving;
   logic [4:0]      receiving_number;
-  logic [2:0]      current_seq;
+  logic            receiving_owner;
   logic [1:0]      wait_valid;
   logic [1:0][4:0] wait_number;
-  logic [1:0][2:0] wait_seq;
+  logic [1:0]      wait_owner;
+  logic [1:0]      wait_later;
   logic            active;
   logic [4:0]      active_number;
-  logic [2:0]      active_seq;
-  logic            owner_valid;
-  logic [2:0]      owner_seq;
+  logic            active_owner;
+  logic            active_later;
   logic            est_hold_q;
   search_state_t   state;
   logic            combining;
   logic            closed;
   logic            push;
+  logic            push_owner;
   logic            drop;
   logic            half_held;
   logic            tone_blocked;
@@ -140,10 +142,11 @@ module cand_gather
   logic            pop;
   logic            cut;
 
-  assign combining = active & (state != DECODE);
-  assign closed    = close_valid & close_ready;
-  assign push      = receiving & tone_done & work.enable;
-  assign drop      = slot_start & receiving & ~tone_done;
+  assign combining  = active & (state != DECODE);
+  assign closed     = close_valid & close_ready;
+  assign push       = receiving & tone_done & work.enable;
+  assign push_owner = receiving_owner | est_set_start;
+  assign drop       = slot_start & receiving & ~tone_done;
 
   assign half_held = (wait_valid[0] & (wait_number[0][0] == receiving_number[0]))
                    | (wait_valid[1] & (wait_number[1][0] == receiving_number[0]))
@@ -158,16 +161,24 @@ module cand_gather
   for (genvar entry = 0; entry < 2; entry++) begin : g_wait_drop
     assign wait_drop[entry] = wait_valid[entry]
                             & ((tone_blocked & (wait_number[entry][0] == receiving_number[0]))
-                             | (est_blocked & (wait_seq[entry] == owner_seq)));
+                             | (est_blocked & wait_owner[entry]));
   end
 
   assign cut = combining & ((tone_blocked & (active_number[0] == receiving_number[0]))
-                          | (est_blocked & (active_seq == owner_seq)));
+                          | (est_blocked & active_owner));
+
+  // ESTIMATE STORE OWNER
+  logic [1:0] wait_owner_now;
+  logic       active_owner_now;
+
+  assign wait_owner_now   = est_set_start ? ~wait_later : wait_owner;
+  assign active_owner_now = est_set_start ? ~active_later : active_owner;
 
   // WAITING QUEUE
   logic [1:0]      wait_valid_next;
   logic [1:0][4:0] wait_number_next;
-  logic [1:0][2:0] wait_seq_next;
+  logic [1:0]      wait_owner_next;
+  logic [1:0]      wait_later_next;
   logic            active_next;
 
   assign wait_kept = wait_valid & ~wait_drop;
@@ -176,23 +187,27 @@ module cand_gather
   always_comb begin
     wait_valid_next  = '0;
     wait_number_next = wait_number;
-    wait_seq_next    = wait_seq;
+    wait_owner_next  = wait_owner_now;
+    wait_later_next  = wait_later | {2{slot_start}};
     if (wait_kept[0] & ~pop) begin
       wait_valid_next = wait_kept;
     end else begin
       wait_valid_next[0]  = wait_kept[1];
       wait_number_next[0] = wait_number[1];
-      wait_seq_next[0]    = wait_seq[1];
+      wait_owner_next[0]  = wait_owner_now[1];
+      wait_later_next[0]  = wait_later[1] | slot_start;
     end
     if (push) begin
       if (wait_valid_next[0]) begin
         wait_valid_next[1]  = 1'b1;
         wait_number_next[1] = receiving_number;
-        wait_seq_next[1]    = current_seq;
+        wait_owner_next[1]  = push_owner;
+        wait_later_next[1]  = slot_start;
       end else begin
         wait_valid_next[0]  = 1'b1;
         wait_number_next[0] = receiving_number;
-        wait_seq_next[0]    = current_seq;
+        wait_owner_next[0]  = push_owner;
+        wait_later_next[0]  = slot_start;
       end
     end
   end
@@ -201,15 +216,15 @@ module cand_gather
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      receiving   <= 1'b0;
-      current_seq <= '0;
-      wait_valid  <= '0;
-      active      <= 1'b0;
+      receiving       <= 1'b0;
+      receiving_owner <= 1'b0;
+      wait_valid      <= '0;
+      active          <= 1'b0;
     end else begin
-      receiving   <= slot_start | (receiving & ~tone_done);
-      current_seq <= current_seq + 3'(slot_start);
-      wait_valid  <= wait_valid_next;
-      active      <= active_next;
+      receiving       <= slot_start | (receiving & ~tone_done);
+      receiving_owner <= receiving & ~tone_done & ~slot_start & push_owner;
+      wait_valid      <= wait_valid_next;
+      active          <= active_next;
     end
   end
 
@@ -218,33 +233,16 @@ module cand_gather
       receiving_number <= slot_number_q;
     end
     wait_number <= wait_number_next;
-    wait_seq    <= wait_seq_next;
+    wait_owner  <= wait_owner_next;
+    wait_later  <= wait_later_next;
     if (pop) begin
       active_number <= wait_number[0];
-      active_seq    <= wait_seq[0];
-    end
-  end
-
-  // ESTIMATE STORE OWNER
-  logic       owner_now_valid;
-  logic [2:0] owner_now;
-
-  assign owner_now_valid = est_set_start | owner_valid;
-  assign owner_now       = est_set_start ? current_seq : owner_seq;
-
-  // A sequence number comes round again after eight slots, so the owner is forgotten then.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      owner_valid <= 1'b0;
-    end else if (slot_start & (owner_now == current_seq + 3'd1)) begin
-      owner_valid <= 1'b0;
+      active_owner  <= wait_owner_now[0];
+      active_later  <= wait_later[0] | slot_start;
     end else begin
-      owner_valid <= owner_now_valid;
+      active_owner  <= active_owner_now;
+      active_later  <= active_later | slot_start;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    owner_seq <= owner_now;
   end
 
   // COMMIT AT A SUBFRAME START
@@ -276,15 +274,11 @@ module cand_gather
                        | (combining & (active_number[0] == slot_odd))
                        | (push & (receiving_number[0] == slot_odd));
 
-  assign store_held = (wait_valid[0] & (wait_seq[0] == owner_seq))
-                    | (wait_valid[1] & (wait_seq[1] == owner_seq))
-                    | (combining & (active_seq == owner_seq));
+  assign store_held = (|(wait_valid & wait_owner)) | (combining & active_owner);
 
-  assign store_held_new = owner_now_valid
-                        & ((wait_valid[0] & (wait_seq[0] == owner_now))
-                         | (wait_valid[1] & (wait_seq[1] == owner_now))
-                         | (combining & (active_seq == owner_now))
-                         | (push & (current_seq == owner_now)));
+  assign store_held_new = (|(wait_valid & wait_owner_now))
+                        | (combining & active_owner_now)
+                        | (push & push_owner);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -415,8 +409,8 @@ module cand_gather
   logic [5:0] dci_count;
 
   assign cand_final = ({1'b0, cand_index} == cand_count - 5'd1);
-  assign est_ok     = owner_valid & (owner_seq == active_seq) & (est_words >= est_need);
-  assign later_slot = (current_seq != active_seq);
+  assign est_ok     = active_owner & (est_words >= est_need);
+  assign later_slot = active_later;
   assign launch     = (state == WAIT) & est_ok & demat_free & ~cut;
   assign issue      = rd_valid & ~rd_stall;
   assign issue_last = issue & rd_last;
