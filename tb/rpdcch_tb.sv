@@ -425,6 +425,9 @@ module rpdcch_tb;
   bit          commit_waiting = 1'b0;      // a commit was written and no even slot has taken it
   bit          commit_in_flight = 1'b0;
   longint      commit_taken_cycle = -1;
+  int          commit_slot = -1;           // even slot whose first tone word came with the commit, copy not made
+  bit          commit_sure = 1'b0;         // the commit was surely pending when commit_slot took it
+  bit          commit_unsure = 1'b0;       // a dropped commit_slot may or may not have used the commit
   int          sink_high_run = 0;
   bit          measure_slots = 1'b0;
   int          slot_worst = -1;
@@ -468,7 +471,15 @@ module rpdcch_tb;
   endfunction
 
   function automatic bit commit_maybe();
-    return commit_waiting || commit_in_flight;
+    return commit_waiting || commit_in_flight || commit_unsure;
+  endfunction
+
+  // First slot older than c that surely has not closed, with its closing record not yet shown.
+  function automatic int unclosed_before(input int c);
+    for (int o = slot_base; o < c; o++)
+      if (slot_open(o) && !slot_may_drop[o] && !slot_shown[o])
+        return o;
+    return -1;
   endfunction
 
   // Its search has started for certain: its tones are in and every older slot ended a while ago.
@@ -520,11 +531,20 @@ module rpdcch_tb;
     end
   endfunction
 
+  // A slot dropped while it held the commit gives it back if an older slot kept the copy from
+  // being made. Otherwise the bench can not tell, and the next even slot is judged leniently.
   task automatic resolve_drop(input int s);
     slot_dropped[s] = 1'b1;
     slot_end_cycle[s] = cycle;
     lost_expected = 1'b1;
     dropped_count++;
+    if (s == commit_slot) begin
+      if (commit_sure && unclosed_before(s) >= 0)
+        commit_waiting = 1'b1;
+      else
+        commit_unsure = 1'b1;
+      commit_slot = -1;
+    end
   endtask
 
   function automatic int oldest_open(input int from);
@@ -555,6 +575,8 @@ module rpdcch_tb;
     current_slot = -1;
     est_owner = -1;
     commit_waiting = 1'b0;
+    commit_unsure = 1'b0;
+    commit_slot = -1;
     closing_count = 0;
     dci_count = 0;
     lost_expected = 1'b0;
@@ -644,7 +666,7 @@ module rpdcch_tb;
   // FLOW CONTROL CHECKS
   // Outside the bubbles, ready may be low only for the first tone word of a slot whose half an
   // older slot holds, for an est_first beat while an older slot holds the store, and for the
-  // first tone word of an even slot while a commit waits for the older slots to finish.
+  // first or second tone word of an even slot while a commit waits for the older slots to finish.
   task automatic judge_tone_wait(input int c, input bit first_word);
     bit half_held = 1'b0;
     bit older_busy = 1'b0;
@@ -667,10 +689,16 @@ module rpdcch_tb;
       return;
     if (first_word && half_held && slot_tone_wait[c] <= HOLD_BOUND + BUBBLE)
       return;
+    if (c == commit_slot && slot_tones_in[c] == 1
+        && (older_busy || cycle <= older_end + COMMIT_SLACK || cycle <= slot_tone_start[c] + COMMIT_SLACK))
+      return;
     if (tone_reported[c])
       return;
     tone_reported[c] = 1'b1;
-    if (!first_word)
+    if (c == commit_slot && slot_tones_in[c] == 1)
+      fail($sformatf("second tone word of slot %0d still held %0d cycles after the older slots ended",
+                     slot_ns[c], COMMIT_SLACK));
+    else if (!first_word)
       fail($sformatf("tone_ready low on word %0d of slot %0d, %0d cycles after its first word",
                      slot_tones_in[c], slot_ns[c], cycle - slot_tone_start[c]));
     else if (half_held)
@@ -714,6 +742,7 @@ module rpdcch_tb;
     bit first_after;
     bit first_word;
     int serial;
+    int other;
 
     cycle++;
 
@@ -848,16 +877,19 @@ module rpdcch_tb;
             hold_worst = slot_tone_wait[serial];
           if (cycle + BUBBLE > bubble_until)
             bubble_until = cycle + BUBBLE;
-          if (commit_waiting && slot_ns[serial] % 2 == 0) begin
-            for (int o = slot_base; o < serial; o++)
-              if (slot_open(o) && !slot_may_drop[o] && !slot_shown[o]) begin
-                fail($sformatf("first tone word of slot %0d taken with a commit pending while slot %0d had not closed",
-                               slot_ns[serial], slot_ns[o]));
-                break;
-              end
+          if (commit_maybe() && slot_ns[serial] % 2 == 0) begin
+            commit_slot = serial;
+            commit_sure = commit_waiting;
             commit_waiting = 1'b0;
+            commit_unsure = 1'b0;
             commit_taken_cycle = cycle;
           end
+        end else if (slot_tones_in[serial] == 1 && serial == commit_slot) begin
+          other = unclosed_before(serial);
+          if (commit_sure && other >= 0)
+            fail($sformatf("second tone word of slot %0d taken with a commit pending while slot %0d had not closed",
+                           slot_ns[serial], slot_ns[other]));
+          commit_slot = -1;
         end
         slot_tones_in[serial]++;
         if (tone_word.last) begin
@@ -1579,12 +1611,16 @@ module rpdcch_tb;
       fail($sformatf("STATUS %h: REFUSED or SLOT_LOST set", status));
   endtask
 
-  // The first tone word of even slot c waits while older slot p has not closed.
+  // The second tone word of even slot c waits while older slot p has not closed.
   task automatic expect_commit_hold(input int c, input int p);
-    while (slot_tones_in[c] == 0 && slot_tone_wait[c] < BUBBLE + 8)
+    int waited = 0;
+    while (slot_tones_in[c] < 2 && waited < BUBBLE + 8) begin
       tick();
-    bench_check(slot_open(p) || slot_tones_in[c] == 0,
-                $sformatf("slot %0d closed before slot %0d sent its first tone word", slot_ns[p], slot_ns[c]));
+      if (slot_tone_seen[c])
+        waited++;
+    end
+    bench_check(slot_open(p) || slot_tones_in[c] < 2,
+                $sformatf("slot %0d closed before slot %0d sent its second tone word", slot_ns[p], slot_ns[c]));
     expect_pending_busy(p);
   endtask
 
@@ -1694,8 +1730,9 @@ module rpdcch_tb;
     apb_write_word(ADDR_SIZES, value);
 
     // COMMIT DURING A SEARCH
-    // RNTI0 is switched off and committed while slot 0 searches. Slot 1 still uses the old set;
-    // the first tone word of slot 2 waits for slots 0 and 1, and the copy is then made.
+    // RNTI0 is switched off and committed while slot 0 searches. Slot 1 still uses the old set.
+    // Slot 2 may hand over its first tone word, but the second waits for slots 0 and 1, and the
+    // copy is then made.
     rnti0 = case_register(ADDR_RNTI0);
     announce(0, slot_number_of[0], 1'b1, 1'b1, 1'b0, serial[0]);
     send_tones(0, serial[0], 0, slot_tones[0]);
@@ -1722,7 +1759,7 @@ module rpdcch_tb;
 
     // COMMIT HELD OVER A WITHDRAWN EVEN SLOT
     // RNTI0 is switched on again while slot 2 searches, so slot 3 still matches nothing. The
-    // first tone word of slot 4 is held behind slot 3 and withdrawn when slot 5 is announced, so
+    // second tone word of slot 4 is held behind slot 3 and withdrawn when slot 5 is announced, so
     // the copy waits for the next even slot that sends tones.
     apb_write_word(ADDR_RNTI0, rnti0);
     apb_write_word(ADDR_COMMIT, 32'h1);
@@ -1740,7 +1777,7 @@ module rpdcch_tb;
     announce(0, (slot_number_of[3] + 1) % 20, 1'b1, 1'b0, 1'b0, held);
     send_tones(0, held, 0, slot_tones[0]);
     expect_commit_hold(held, serial[3]);
-    pending = slot_tones_in[held] == 0;
+    pending = slot_tones_in[held] < 2;
     announce(-1, (slot_number_of[3] + 2) % 20, 1'b1, 1'b0, 1'b1, filler);
     if (!slot_dropped[held])
       fail($sformatf("slot %0d was not dropped by the next slot_valid", slot_ns[held]));
