@@ -120,16 +120,23 @@ slot becomes the *current* slot, and the tone and estimate writers work on it.
 
 Each announced slot passes these states:
 
-=============  ==============================================================
-state          meaning
-=============  ==============================================================
-receiving      its tones are arriving
-waiting        its last tone word is in, its search has not started
-combining      its search runs and not all its candidates are combined yet
-decoding       all its candidates are combined, its last jobs are decoding
-done           its closing record has been sent
-dropped        the next ``slot_valid`` came before its last tone word
-=============  ==============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - receiving
+     - its tones are arriving
+   * - waiting
+     - its last tone word is in, its search has not started
+   * - combining
+     - its search runs and not all its candidates are combined yet
+   * - decoding
+     - all its candidates are combined, its last jobs are decoding
+   * - done
+     - its closing record has been sent
+   * - dropped
+     - the next ``slot_valid`` came before its last tone word
 
 * Searches run one at a time in slot order. A waiting slot's search starts
   when no other slot is combining or decoding.
@@ -388,16 +395,21 @@ The slot bound counts from the slot's last tone word to its closing record, with
 The reference worst case is the second slot in CRS mode, 8 PRB pairs, 16 VRB
 candidates (6, 6, 2 and 2 at levels 1, 2, 4 and 8) and both sizes at K = 64:
 
-===============================================  ===========
-term                                             cycles
-===============================================  ===========
-12 candidates at levels 1 and 2 (decode bound)   12 x 272
-2 candidates at level 4 (decode bound)           2 x 272
-2 candidates at level 8 (combining bound)        2 x 383
-first candidate's combining, last traceback,     about 300
-CRC and closing record
-total                                            about 4,900
-===============================================  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - cycles
+   * - 12 candidates at levels 1 and 2 (decode bound)
+     - 12 x 272
+   * - 2 candidates at level 4 (decode bound)
+     - 2 x 272
+   * - 2 candidates at level 8 (combining bound)
+     - 2 x 383
+   * - first candidate's combining, last traceback, CRC and closing record
+     - about 300
+   * - total
+     - about 4,900
 
 With 8 PRBs both level-8 candidates start at PRB 0, so a DCI sent there is
 found by both, and at K0 = K1 it gives four records. The bound leaves about 18% of margin, and it holds for every K, because the
@@ -492,21 +504,45 @@ Implementation notes
 Units and memories
 ~~~~~~~~~~~~~~~~~~
 
-===============  ==========================================================  =============================
-unit             job                                                         memories
-===============  ==========================================================  =============================
-``tone_store``   tone writer, four banks, registered 4:1 read mux             4 x ``fakeram_256x128``
-``est_store``    beat pairing, estimate words, words-in count                 1 x ``fakeram7_64x256``
-``cand_gather``  slot sequencer, job list, read addresses, RE masks           none
-``combiner``     RE pairing, 8 complex multipliers, power, gain, LLRs, Gold   none
-``dematcher``    two accumulator arrays, write-out                            2 x ``fakeregfile_32x46``
-``viterbi``      branch metrics, 64 ACS, best state, traceback                2 x ``fakeram_256x64``
-``crc_check``    CRC16, RNTI compare                                          none
-``result_out``   record queue and result port                                 none
-``pass_through`` two register stages, no enable, no reset                     none
-``apb_regs``     APB slave and request side of the handshake (pclk)           none
-``cfg_sync``     acknowledge side, configuration registers, working set       none
-===============  ==========================================================  =============================
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - memories
+   * - ``tone_store``
+     - tone writer, four banks, registered 4:1 read mux
+     - 4 x ``fakeram_256x128``
+   * - ``est_store``
+     - beat pairing, estimate words, words-in count
+     - 1 x ``fakeram7_64x256``
+   * - ``cand_gather``
+     - slot sequencer, job list, read addresses, RE masks
+     - none
+   * - ``combiner``
+     - RE pairing, 8 complex multipliers, power, gain, LLRs, Gold
+     - none
+   * - ``dematcher``
+     - two accumulator arrays, write-out
+     - 2 x ``fakeregfile_32x46``
+   * - ``viterbi``
+     - branch metrics, 64 ACS, best state, traceback
+     - 2 x ``fakeram_256x64``
+   * - ``crc_check``
+     - CRC16, RNTI compare
+     - none
+   * - ``result_out``
+     - record queue and result port
+     - none
+   * - ``pass_through``
+     - two register stages, no enable, no reset
+     - none
+   * - ``apb_regs``
+     - APB slave and request side of the handshake (pclk)
+     - none
+   * - ``cfg_sync``
+     - acknowledge side, configuration registers, working set
+     - none
 
 Memories, clock gates and synchronizers sit behind wrappers. The kit's memory
 models OR a write into the old word, and the 64 x 256 and the register file ship
