@@ -1,0 +1,68 @@
+include = "signoff/rpdcch.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rpdcch/synth.v"
+odb = "build/rpdcch/6_final.odb"
+gds = "build/rpdcch/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan registers are swapped for mux-D flops and stitched into chains by the flow after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both raw resets are asynchronous pins, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.xfer_req", "u_cfg_sync.xfer_ack", "u_rst_sync.rst"]
+reason = "four-phase request and acknowledge of the APB crossing, and the core reset state seen by the APB slave"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.xfer_write", "u_apb_regs.xfer_addr", "u_apb_regs.xfer_wdata", "u_cfg_sync.xfer_rdata", "u_cfg_sync.xfer_err"]
+reason = "held stable while the synchronized request or acknowledge qualifies them"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata"]
+reason = "reserved register bits read 0, and the ID constant is 0 in some of the bits they share"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr", "apb_wdata"]
+reason = "accesses are word aligned, so apb_addr[1:0] is ignored, and no register has write bits above bit 20"
