@@ -30,7 +30,7 @@ sim: $(SIM_DIR)/Vrpdcch_tb
 
 # SIGN-OFF
 bench:
-	signoff run signoff/rpdcch.toml --only lock,design,bench
+	signoff run signoff/rpdcch.toml --only lock,design,bench,coverage,mutants
 
 early: build/rpdcch/3_place.odb
 	signoff run signoff/rpdcch.toml --early build/rpdcch/3_place.odb
