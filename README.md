@@ -8,13 +8,32 @@ multipliers, dematches it for two DCI sizes at once and decodes both with a
 tail-biting Viterbi decoder. DCIs whose CRC matches one of four RNTIs leave as
 result records. A 256-bit tone bus passes through with two register stages.
 
-LAYOUT_PICTURE
+![Placed layout: estimate store north-west, tone banks along the south edge, soft buffers on the north edge, survivor banks south-east](runs/r02_placement.png)
 
-STATUS_PARAGRAPH
+**Status: not signed off.** The RTL, its bit-exact reference model and the
+self-checking testbench are complete, and all eleven bench runs pass under
+`signoff`. The design is placed at SS with -4.2 ps of worst slack (run R02).
+Clock tree, routing, GDS and the full sign-off run are the next work. Open items
+stand in `signoff/pending`.
 
 ## Targets and results
 
-RESULTS_TABLE
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS 0.63 V 100 C, OCV | 889 ps | -4.2 ps WNS after placement, ideal clock; not routed yet | R02 |
+| hold at FF | met | not run (no clock tree yet) | |
+| slot bound, last tone word to closing record | at most 6,000 cycles | 4,601 (reference case), 4,040 (K = 44 and 64), 2,519 (DMRS, late estimates) | bench `workload`, `sizes`, `dmrs` |
+| pass-through latency | exactly 2 cycles | 2 | bench, every run |
+| placed cells | about 48,000 planned | 78,278 placed, 74,615 synthesized; planned size corrected to about 76,000 | R01, R02 |
+| outline | 1.5:1, long side east-west, 52% starting utilization | 236.7 x 159.8 um, 1.494:1, 51.7% | R02 |
+| SLVT share | at most 28% of cells | 1.6% after placement | R02 |
+| pins | per edge as specified | placed and checked by `make check-floorplan` | R02 |
+| routing layers | M1 to M7 | set in the flow; not routed yet | |
+| static IR drop | 3% per rail | not run | |
+| RTL coverage | 90% of lines and branches | passes under `signoff` | CI |
+| mutants | 85% and 70% caught | 67% and 60%; pending | CI |
+
+Each figure names the run that made it; the run records in `runs/` name their commits. Bench figures are from `signoff run --only lock,design,bench` at commit `3b3ac7e`.
 
 ## Documents
 
