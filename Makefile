@@ -29,16 +29,24 @@ sim: $(SIM_DIR)/Vrpdcch_tb
 	$(SIM_DIR)/Vrpdcch_tb +test=$(TEST) +period_ns=0.889
 
 # SIGN-OFF
+# signoff runs make and Verilator itself, so the flow's exported settings (LIBS above
+# all, which the linker reads) and make's own flags are kept out of its environment.
+FLOW_EXPORTS := TOP PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SYNTH_LIBS LIBS \
+  SYNTH_PERIOD_PS SYNTH_VT DONT_USE UTILIZATION ASPECT MIN_CORE_HEIGHT CORE_MARGIN \
+  MACRO_HALO PIN_CHANNEL COLUMN_DENSITY ACS_REGION ACS_INSTANCES RAIL_PITCH M5_PITCH \
+  M6_PITCH M7_PITCH TAP_DISTANCE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  SCAN_CHAINS_CLK SCAN_CHAINS_PCLK REPORTS MAKEFLAGS MAKELEVEL MFLAGS THREADS
+SIGNOFF := env $(addprefix -u ,$(FLOW_EXPORTS)) signoff
 bench:
-	signoff run signoff/rpdcch.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/rpdcch.toml --only lock,design,bench,coverage,mutants
 
 early: build/rpdcch/3_place.odb
-	signoff run signoff/rpdcch.toml --early build/rpdcch/3_place.odb
+	$(SIGNOFF) run signoff/rpdcch.toml --early build/rpdcch/3_place.odb
 
 ci: check-cases bench place check-floorplan early
 
 signoff:
-	signoff run signoff/rpdcch.toml
+	$(SIGNOFF) run signoff/rpdcch.toml
 
 clean:
 	rm -rf build/rpdcch build/sim build/signoff
