@@ -147,7 +147,7 @@ Review of the revised plan
      - medium
      - With all operands at -512 the sum is 2^21, which overflows 22 bits.
      - Sums are 23 bits and the gain product with its rounding term 33 bits.
-     - bench ``cases`` (``lowgain``) and a combiner test at full scale
+     - bench ``cases`` (cases ``lowgain`` and ``fullscale``, with pairs reaching 2^21)
    * - RV-5
      - medium
      - An APB access right after ``rst_n`` rises may end with ``apb_slverr``.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import dataclasses
 import filecmp
 import pathlib
@@ -50,6 +51,9 @@ class SlotPlan:
     error_variance: float = 0.0
     taps: int = 2
     max_delay: int = 8
+    search_from: float = None   # DCI power where the threshold search starts, None for no search
+    flat: complex = None        # one gain for every antenna, port and subcarrier
+    clipped: bool = False       # tones and estimates at the rails
 
 
 def apb_writes(setup):
@@ -282,6 +286,91 @@ def case_lowgain(source):
     return setup, plans, 0
 
 
+# Level-1 candidates on every PRB, the DCIs' own, and level-2 candidates over them.
+EDGE_LIST = [(s, 1) for s in range(8)] + [(0, 2), (2, 2), (4, 2), (6, 2)]
+
+
+def edge_plans(source, cfg, first_slot, slots, rntis, noise, search_from=1.0):
+    plans = []
+    for step in range(slots):
+        starts = source.shuffled(range(cfg.prb_count))
+        placements = [Placement((start, 1), cfg.sizes[i // 2 % 2], rntis[i // 4 % len(rntis)])
+                      for i, start in enumerate(starts)]
+        plans.append(SlotPlan((first_slot + step) % 20, placements, noise, 0.015625,
+                              search_from=search_from))
+    return plans
+
+
+def case_edge_crs(source):
+    setup = Setup(cell_id=77, start_symbol=2, prb_count=8, sizes=(57, 37), noise_variance=0.25,
+                  tone_shift=3, est_shift=2, est_scale=1024,
+                  rntis=((0x1234, True), (0x0F0F, True), (0, False), (0, False)),
+                  candidates=(EDGE_LIST, EDGE_LIST))
+    cfg = programmed(setup)
+    return setup, edge_plans(source, cfg, 4, 6, [0x1234, 0x0F0F], 0.25), 0
+
+
+def case_edge_dmrs(source):
+    setup = Setup(dmrs=True, cell_id=202, start_symbol=1, prb_count=8, sizes=(40, 48), noise_variance=0.125,
+                  tone_shift=2, est_shift=1, tone_scale=1024, est_scale=512,
+                  rntis=((0x8421, True), (0, False), (0x0777, True), (0, False)),
+                  candidates=(EDGE_LIST, EDGE_LIST))
+    cfg = programmed(setup)
+    return setup, edge_plans(source, cfg, 10, 6, [0x8421, 0x0777], 0.125), 1
+
+
+# Small estimates and NOISE put the leading one of the denominator near bit 12, and with
+# LLR_GAIN 7 a single unit of a product can still move an LLR.
+def case_edge_weak(source):
+    setup = Setup(cell_id=78, start_symbol=1, prb_count=8, sizes=(61, 44), noise=64,
+                  tone_shift=2, est_shift=1, tone_scale=1024, est_scale=96, llr_gain=7,
+                  rntis=((0x1234, True), (0x0F0F, True), (0, False), (0, False)),
+                  candidates=(EDGE_LIST, EDGE_LIST))
+    cfg = programmed(setup)
+    return setup, edge_plans(source, cfg, 16, 6, [0x1234, 0x0F0F], 0.25), 0
+
+
+# LLR_GAIN 0 leaves LLRs of 0 and +-1, so path metrics tie often. The search starts above
+# unit power because many DCIs need more at this gain.
+def case_ties(source):
+    setup = Setup(cell_id=79, start_symbol=3, prb_count=8, sizes=(52, 64), noise_variance=0.25, llr_gain=0,
+                  rntis=((0x5A5A, True), (0x0001, True), (0, False), (0, False)),
+                  candidates=(EDGE_LIST, EDGE_LIST))
+    cfg = programmed(setup)
+    return setup, edge_plans(source, cfg, 0, 10, [0x5A5A, 0x0001], 0.25, search_from=4.0), 0
+
+
+# At level 1 (E = 76 and 140) the longer size is reached only in part and each position
+# at most once, so a single soft value can decide a DCI.
+def case_erasure(source):
+    table = [(0, 1), (1, 1), (2, 1), (3, 1), (0, 2), (2, 2)]
+    setup = Setup(dmrs=True, cell_id=150, start_symbol=3, prb_count=4, sizes=(64, 33), noise_variance=0.125,
+                  tone_shift=1, est_shift=2, tone_scale=512, est_scale=2048,
+                  rntis=((0x2222, True), (0x3333, True), (0, False), (0, False)),
+                  candidates=(table, table))
+    cfg = programmed(setup)
+    return setup, edge_plans(source, cfg, 6, 6, [0x2222, 0x3333], 0.125), 1
+
+
+# Every operand saturates. In the clipped subframe each DCI pair gives sums of exactly +2^21
+# or about -2^21 and a channel power of 2^21. Odd sizes let every coded bit be reached by
+# the one LLR of four that a clipped pair carries.
+def case_fullscale(source):
+    table = [(0, 8), (0, 4), (4, 4), (0, 1), (3, 1), (6, 1), (2, 2)]
+    setup = Setup(cell_id=12, start_symbol=1, prb_count=8, sizes=(49, 63), noise=0x100,
+                  tone_shift=0, est_shift=0, tone_scale=65536, est_scale=65536,
+                  rntis=((0xFACE, True), (0x0C0C, True), (0, False), (0, False)),
+                  candidates=(table, table))
+    plans = [
+        SlotPlan(8, [Placement((0, 8), 49, 0xFACE)], clipped=True),
+        SlotPlan(9, [Placement((0, 4), 49, 0x0C0C), Placement((4, 4), 63, 0xFACE)], clipped=True),
+        SlotPlan(10, [Placement((0, 1), 63, 0xFACE), Placement((3, 1), 49, 0x0C0C),
+                      Placement((6, 1), 63, 0x0C0C)], 0.25, flat=complex(-1, -1)),
+        SlotPlan(11, [Placement((0, 4), 49, 0xFACE), Placement((6, 1), 63, 0xFACE)], 0.25),
+    ]
+    return setup, plans, 0
+
+
 CASES = {
     "workload": (case_workload, 101),
     "sizes": (case_sizes, 102),
@@ -296,7 +385,92 @@ CASES = {
     "short": (case_short, 111),
     "refused": (case_refused, 112),
     "lowgain": (case_lowgain, 113),
+    "edge_crs": (case_edge_crs, 114),
+    "edge_dmrs": (case_edge_dmrs, 115),
+    "edge_weak": (case_edge_weak, 116),
+    "ties": (case_ties, 117),
+    "erasure": (case_erasure, 118),
+    "fullscale": (case_fullscale, 119),
 }
+
+
+# THRESHOLD SEARCH
+# Each DCI of a searched slot is sent at the edge of what the model decodes, alternately
+# just above and just below it, so a small change of any LLR or soft value on the way
+# changes some record. The DCIs do not overlap and the source is drawn alike at every
+# power, so each DCI's power is searched on its own.
+
+SEARCH_STEP = 2 ** -0.25
+SEARCH_FLOOR = 0.02
+SEARCH_HALVINGS = 7
+
+
+def slot_noise(setup, plan):
+    return setup.noise_variance if plan.noise_variance is None else plan.noise_variance
+
+
+def build_plan(cfg, setup, plan, source, placements):
+    if plan.clipped:
+        return transmit.clipped_slot(cfg, plan.slot_number, source, placements)
+    return transmit.build_slot(cfg, plan.slot_number, source, placements, slot_noise(setup, plan),
+                               setup.tone_scale, setup.est_scale, plan.taps, plan.max_delay,
+                               plan.error_variance, plan.flat)
+
+
+def decodes(cfg, slot_number, tones, beats, placement):
+    llrs = model.candidate_llrs(cfg, slot_number, [w for _, w in tones], [b for _, b in beats],
+                                *placement.candidate)
+    bits = model.viterbi(model.dematch(llrs, placement.k), placement.k)
+    return bits == transmit.attach_crc(placement.payload, placement.rnti)
+
+
+def decoded_at(cfg, setup, plan, source, powers):
+    placements = [dataclasses.replace(p, power=power) for p, power in zip(plan.placements, powers)]
+    tones, beats = build_plan(cfg, setup, plan, copy.deepcopy(source), placements)
+    return [decodes(cfg, plan.slot_number, tones, beats, p) for p in placements]
+
+
+def set_thresholds(cfg, setup, plan, source):
+    count = len(plan.placements)
+    good = [None] * count
+    bad = [None] * count
+    power = [plan.search_from] * count
+
+    # Walk down
+    walking = set(range(count))
+    while walking:
+        results = decoded_at(cfg, setup, plan, source, power)
+        for j in sorted(walking):
+            if not results[j]:
+                bad[j] = power[j]
+                power[j] = plan.search_from if good[j] is None else good[j]
+                walking.discard(j)
+            elif power[j] * SEARCH_STEP < SEARCH_FLOOR:
+                good[j] = power[j]
+                walking.discard(j)
+            else:
+                good[j] = power[j]
+                power[j] *= SEARCH_STEP
+
+    # Halve the step
+    bracketed = [j for j in range(count) if good[j] is not None and bad[j] is not None]
+    for _ in range(SEARCH_HALVINGS):
+        for j in bracketed:
+            power[j] = (good[j] + bad[j]) / 2
+        results = decoded_at(cfg, setup, plan, source, power)
+        for j in bracketed:
+            if results[j]:
+                good[j] = power[j]
+            else:
+                bad[j] = power[j]
+
+    for j, placement in enumerate(plan.placements):
+        if j % 2 and j in bracketed:
+            placement.power = bad[j]
+        elif good[j] is not None:
+            placement.power = good[j]
+        else:
+            placement.power = plan.search_from
 
 
 # GENERATION
@@ -318,10 +492,9 @@ def build_case(name):
     slots = []
     placed = 0
     for plan in plans:
-        noise = setup.noise_variance if plan.noise_variance is None else plan.noise_variance
-        tones, beats = transmit.build_slot(cfg, plan.slot_number, source, plan.placements, noise,
-                                           setup.tone_scale, setup.est_scale, plan.taps, plan.max_delay,
-                                           plan.error_variance)
+        if plan.search_from is not None:
+            set_thresholds(cfg, setup, plan, source)
+        tones, beats = build_plan(cfg, setup, plan, source, plan.placements)
         slots.append((plan.slot_number, tones, beats))
         placed += len(plan.placements)
 

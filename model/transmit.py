@@ -129,6 +129,7 @@ class Placement:
     k: int
     rnti: int
     payload: list = None
+    power: float = 1.0   # amplitude of the DCI's symbols against the filler
 
 
 class SlotBuilder:
@@ -162,8 +163,8 @@ class SlotBuilder:
         bits = scramble(coded, c_init, model.scrambling_offset(cfg, slot_odd, start))
 
         for j, (a, b) in enumerate(zip(res[0::2], res[1::2])):
-            x0 = qpsk(bits[4 * j], bits[4 * j + 1])
-            x1 = qpsk(bits[4 * j + 2], bits[4 * j + 3])
+            x0 = qpsk(bits[4 * j], bits[4 * j + 1]) * placement.power
+            x1 = qpsk(bits[4 * j + 2], bits[4 * j + 3]) * placement.power
             if cfg.dmrs:
                 self._set(0, a, x0)
                 self._set(0, b, x1)
@@ -237,14 +238,55 @@ def est_beats(channel, prb_count, scale, source, error_variance=0.0):
     return beats
 
 
+def flat_channel(gain, subcarriers):
+    return Channel([[[gain] * subcarriers for _ in (0, 1)] for _ in (0, 1)])
+
+
 def build_slot(cfg, slot_number, source, placements, noise_variance, tone_scale, est_scale,
-               taps=1, max_delay=0, error_variance=0.0):
+               taps=1, max_delay=0, error_variance=0.0, flat=None):
     width = model.SUBCARRIERS * cfg.prb_count
-    channel = make_channel(source, width, taps, max_delay)
+    if flat is None:
+        channel = make_channel(source, width, taps, max_delay)
+    else:
+        channel = flat_channel(flat, width)
     builder = SlotBuilder(cfg, slot_number, source, channel)
     for placement in placements:
         builder.place(placement)
 
     tones = tone_words(builder.received(noise_variance), cfg.prb_count, tone_scale)
     beats = est_beats(channel, cfg.prb_count, est_scale, source, error_variance)
+    return tones, beats
+
+
+# CLIPPED SLOT
+# Every tone field is at a rail and every estimate field at -32768, as from an FFT driven
+# into clipping. In CRS mode both REs of a DCI's pair j carry bit 4j of the candidate as the
+# rail of all their fields (-32768 for 0). The pair's Re z0 is then 2^21 for a 0 and about
+# -2^21 for a 1, and its other three LLRs are 0.
+def clipped_slot(cfg, slot_number, source, placements):
+    width = model.SUBCARRIERS * cfg.prb_count
+    rails = [[source.below(2) for _ in range(width)] for _ in range(model.SYMBOLS)]
+    slot_odd = slot_number & 1
+    for placement in placements:
+        start, level = placement.candidate
+        res = model.candidate_res(cfg, slot_odd, start, level)
+        if placement.payload is None:
+            placement.payload = source.bits(placement.k - 16)
+        block = attach_crc(placement.payload, placement.rnti)
+        coded = rate_match(convolutional_encode(block), 2 * len(res))
+        bits = scramble(coded, model.c_init_of(cfg, slot_number), model.scrambling_offset(cfg, slot_odd, start))
+        for j, pair in enumerate(zip(res[0::2], res[1::2])):
+            for prb, symbol, subcarrier in pair:
+                rails[symbol][prb * model.SUBCARRIERS + subcarrier] = bits[4 * j]
+
+    tones = []
+    for symbol in range(model.SYMBOLS):
+        for prb in range(cfg.prb_count):
+            for w in range(6):
+                fields = []
+                for subcarrier in (2 * w, 2 * w + 1):
+                    rail = rails[symbol][prb * model.SUBCARRIERS + subcarrier]
+                    fields.extend([32767 if rail else -32768] * 4)
+                tones.append((w == 0 and prb == 0, pack_fields(fields)))
+    beats = [(subcarrier == 0, pack_fields([-32768] * 8)) for subcarrier in range(width)]
     return tones, beats

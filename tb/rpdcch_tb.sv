@@ -1624,6 +1624,32 @@ module rpdcch_tb;
     expect_pending_busy(p);
   endtask
 
+  // Commits the loaded case's set with some registers changed and plays the case, which must
+  // decode as the model gives it either way. The registers are put back afterwards.
+  task automatic check_commit(input string rule, input logic [11:0] address[$], input logic [31:0] data[$],
+                              input bit refused);
+    logic [31:0] status;
+
+    foreach (address[i])
+      apb_write_word(address[i], data[i]);
+    apb_write_word(ADDR_COMMIT, 32'h1);
+    expect_status(STATUS_PENDING);
+    foreach (address[i])
+      apb_expect(address[i], data[i] & register_mask(address[i]));
+    play_case(OVERLAPPED, 0);
+    wait_records();
+
+    apb_read_word(ADDR_STATUS, status);
+    if (status[3:0] != (refused ? STATUS_REFUSED : 32'h0))
+      fail($sformatf("commit with %s: STATUS %h, expected COMMIT_REFUSED %0d", rule, status, refused));
+    if (status[1]) begin
+      apb_write_word(ADDR_STATUS, STATUS_REFUSED);
+      expect_status(32'h0);
+    end
+    foreach (address[i])
+      apb_write_word(address[i], case_register(address[i]));
+  endtask
+
   task automatic run_config();
     logic [11:0] rw_address[$];
     logic [11:0] unmapped[$] = '{12'h01C, 12'h034, 12'h038, 12'h03C, 12'h0C0, 12'h0FC, 12'h10C,
@@ -1704,6 +1730,31 @@ module rpdcch_tb;
     apb_write_word(ADDR_STATUS, STATUS_REFUSED);
     expect_status(32'h0);
 
+    // EVERY CANDIDATE CHECKED
+    // Both lists are full on 2 PRBs, and each candidate in turn ends one PRB beyond them. The
+    // working set stays at reset, so the even slots that take the commits are not searched.
+    load_case("short");
+    for (int i = 0; i < case_apb - 1; i++)
+      apb_write_word(case_apb_address(i), case_apb_data(i));
+    apb_write_word(ADDR_CAND_COUNT, 32'h0000_1010);
+    for (int i = 0; i < 32; i++)
+      apb_write_word(ADDR_CAND0 + 12'(4 * i), 32'h0);
+    for (int i = 0; i < 32; i++) begin
+      logic [31:0] status;
+      apb_write_word(ADDR_CAND0 + 12'(4 * i), i % 2 == 1 ? 32'h0000_0101 : 32'h0000_0002);
+      apb_write_word(ADDR_COMMIT, 32'h1);
+      announce(0, 2 * (i % 10), 1'b0, 1'b0, 1'b0, serial[0]);
+      send_tones(0, serial[0], 0, slot_tones[0]);
+      wait_streams_idle();
+      apb_read_word(ADDR_STATUS, status);
+      if (status[3:0] != STATUS_REFUSED)
+        fail($sformatf("commit with CAND%0d_%0d beyond PRB_COUNT: STATUS %h, expected COMMIT_REFUSED alone",
+                       i / 16, i % 16, status));
+      apb_write_word(ADDR_STATUS, STATUS_REFUSED);
+      apb_write_word(ADDR_CAND0 + 12'(4 * i), 32'h0);
+    end
+    expect_status(32'h0);
+
     // COMMIT AND DECODE
     load_case("short");
     if (case_slots < 4 || !case_flags[0])
@@ -1728,6 +1779,18 @@ module rpdcch_tb;
     apb_write_word(ADDR_STATUS, STATUS_REFUSED);
     expect_status(32'h0);
     apb_write_word(ADDR_SIZES, value);
+
+    // ONE BROKEN RULE PER COMMIT
+    // The case runs in DMRS mode on 2 PRBs with three candidates per slot (N_CCE is 2 and 4).
+    check_commit("K1 below 33", '{ADDR_SIZES}, '{(value & ~32'h7F00) | 32'h2000}, 1'b1);
+    check_commit("START_SYMBOL 0", '{ADDR_REGION}, '{case_register(ADDR_REGION) & ~32'h3000}, 1'b1);
+    check_commit("COUNT1 of 17", '{ADDR_CAND_COUNT}, '{32'h0000_1103}, 1'b1);
+    check_commit("VRB candidate 2 of the first slot at PRBs 1 and 2", '{ADDR_CAND0 + 12'h8}, '{32'h0000_0101}, 1'b1);
+    check_commit("REG candidate 1 of the second slot at CCEs 3 and 4", '{ADDR_CTRL, ADDR_CAND1 + 12'h4},
+                 '{32'h9, 32'h0000_0103}, 1'b1);
+    check_commit("REG candidates with CTRL.DMRS", '{ADDR_CTRL}, '{32'h7}, 1'b1);
+    check_commit("candidates beyond PRB_COUNT at indices 15 and COUNT1", '{ADDR_CAND0 + 12'h3C, ADDR_CAND1 + 12'hC},
+                 '{32'h0000_033F, 32'h0000_0002}, 1'b0);
 
     // COMMIT DURING A SEARCH
     // RNTI0 is switched off and committed while slot 0 searches. Slot 1 still uses the old set.
@@ -1906,6 +1969,32 @@ module rpdcch_tb;
       fail($sformatf("slot %0d: expected a closing record with the overrun bit after %0d DCI records, saw %0d",
                      slot_ns[slot[6]], early, slot_dcis_seen[slot[6]]));
 
+    // SKIPPED EVEN SLOT
+    // Slot 0 never comes, so slot 1 follows slot 19 at once while slot 19 waits behind slot 18
+    // with its tones in. The first tone word of slot 1 needs the odd half and drops slot 19.
+    wait_streams_idle();
+    announce(2, slot_number_of[2], 1'b1, 1'b1, 1'b0, slot[2]);
+    send_tones(2, slot[2], 0, slot_tones[2]);
+    send_estimates(2, slot[2], 0, slot_beats[2]);
+    wait_streams_idle();
+    announce(3, slot_number_of[3], 1'b1, 1'b1, 1'b0, slot[3]);
+    send_tones(3, slot[3], 0, slot_tones[3]);
+    wait_streams_idle();
+    announce(5, slot_number_of[5], 1'b1, 1'b1, 1'b0, slot[5]);
+    send_tones(5, slot[5], 0, slot_tones[5]);
+    while (!slot_tone_seen[slot[5]])
+      tick();
+    bench_check(slot_may_drop[slot[3]] && !slot_may_normal[slot[3]] && !slot_may_cut[slot[3]],
+                "slot 19 was not certainly waiting when slot 1 sent its first tone word");
+    wait_streams_idle();
+    wait_ended(slot[2]);
+    if (slot_overrun[slot[2]])
+      fail($sformatf("slot %0d was cut short by the tones of slot %0d", slot_ns[slot[2]], slot_ns[slot[5]]));
+    send_estimates(5, slot[5], 0, slot_beats[5]);
+    wait_ended(slot[5]);
+    if (!slot_dropped[slot[3]])
+      fail($sformatf("slot %0d was not dropped by the tones of slot %0d", slot_ns[slot[3]], slot_ns[slot[5]]));
+
     // STATUS
     expect_status(STATUS_LOST);
     apb_write_word(ADDR_STATUS, STATUS_PENDING | STATUS_REFUSED | STATUS_BUSY);
@@ -2027,7 +2116,8 @@ module rpdcch_tb;
       "dmrs":         run_workload('{"dmrs"}, ESTIMATE_LAG);
       "reg":          run_cases('{"reg", "reg_start1", "reg_start2", "reg_small"}, OVERLAPPED, 0);
       "elens":        run_cases('{"elens", "short"}, OVERLAPPED, 0);
-      "cases":        run_cases('{"rnti1", "rnti4", "lowgain"}, OVERLAPPED, 0);
+      "cases":        run_cases('{"rnti1", "rnti4", "lowgain", "fullscale", "edge_crs", "edge_dmrs", "edge_weak",
+                                  "ties", "erasure"}, OVERLAPPED, 0);
       "overwrite":    run_cases('{"sizes", "short", "sizes"}, OVERLAPPED, 0);
       "config":       run_config();
       "backpressure": run_backpressure();

@@ -31,7 +31,7 @@ stand in `signoff/pending`.
 | routing layers | M1 to M7 | set in the flow; not routed yet | |
 | static IR drop | 3% per rail | not run | |
 | RTL coverage | 90% of lines and branches | passes under `signoff` | CI |
-| mutants | 85% and 70% caught | 67% and 60%; pending | CI |
+| mutants | 85% and 70% caught | 93% (28 of 30) and 95% (19 of 20) | CI |
 
 Each figure names the run that made it; the run records in `runs/` name their commits. Bench figures are from `signoff run --only lock,design,bench` at commit `3b3ac7e`.
 
