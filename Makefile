@@ -5,6 +5,8 @@ TEST ?= workload
 
 include flow/flow.mk
 
+.DEFAULT_GOAL := place
+
 .PHONY: all ci cases check-cases sim bench early signoff clean
 
 all: place
@@ -45,10 +47,12 @@ early: build/rpdcch/3_place.odb
 
 ci: check-cases bench place check-floorplan early
 
-signoff:
+signoff: final four-state
+	$(MAKE) vt-mix DB=build/rpdcch/6_final.odb
 	$(SIGNOFF) run signoff/rpdcch.toml
 
 clean:
 	rm -rf build/rpdcch build/sim build/signoff
 
 include scripts/checks.mk
+include flow/backend.mk

@@ -4,6 +4,8 @@ CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 CLOCK_WIRE_LAYER = M5
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 60
+# Setup repair after the tree ran for over ten minutes without finishing its first pass at 78,000 cells.
+SETUP_REPAIR = 0
 SETUP_MARGIN = 5
 HOLD_MARGIN = 10
 HOLD_BUFFER_PERCENT = 8
@@ -12,8 +14,8 @@ HOLD_BUFFER_PERCENT = 8
 ROUTING_ADJUSTMENT = 0.3
 ANTENNA_ITERATIONS = 3
 ROUTE_END_ITERATION = 64
-FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Each Vt needs its own fillers, because the placer matches the implant of the neighbours.
+FILL_CELLS = $(foreach vt,$(REPAIR_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 
 # FINAL
 LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -27,7 +29,7 @@ fast_libs = $(addprefix $(BUILD)/lib/,$(notdir $(patsubst %.gz,%,$(foreach group
 FAST_LIBS := $(foreach vt,$(REPAIR_VT),$(call fast_libs,$(vt)))
 
 export FAST_LIBS CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+export SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 export ROUTING_ADJUSTMENT ANTENNA_ITERATIONS ROUTE_END_ITERATION FILL_CELLS
 
 BACKEND_LOAD := flow/checks.tcl
@@ -39,23 +41,23 @@ route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.gds $(PICTURE)
 
 # CLOCK TREE
-$(eval $(call inputs,4_1_tree,$(BUILD)/3_place.odb constraints/func.sdc constraints/common.sdc flow/cts.tcl $(BACKEND_LOAD),REPAIR_VT DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT))
+$(eval $(call inputs,4_1_tree,$(BUILD)/3_place.odb constraints/func.sdc constraints/common.sdc flow/cts.tcl $(BACKEND_LOAD),REPAIR_VT DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT))
 $(BUILD)/4_1_tree.odb: $(BUILD)/4_1_tree.inputs $(LIBS) $(FAST_LIBS)
 	STEP=tree INPUT=$(BUILD)/3_place.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/4_1_tree.log flow/cts.tcl
 
 # Scan shifting is timed in a session of its own, because a mode's constraints cannot be unloaded.
-$(eval $(call inputs,4_cts,$(BUILD)/4_1_tree.odb constraints/shift.sdc constraints/common.sdc flow/cts.tcl $(BACKEND_LOAD),HOLD_MARGIN HOLD_BUFFER_PERCENT))
-$(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
+$(eval $(call inputs,4_cts,$(BUILD)/4_1_tree.odb constraints/shift.sdc constraints/common.sdc flow/cts.tcl $(BACKEND_LOAD),REPAIR_VT DONT_USE CLOCK_WIRE_LAYER HOLD_MARGIN HOLD_BUFFER_PERCENT))
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs $(LIBS) $(FAST_LIBS)
 	STEP=shift INPUT=$(BUILD)/4_1_tree.odb SDC=constraints/shift.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/4_2_shift_hold.log flow/cts.tcl
 
 # ROUTING
 $(eval $(call inputs,5_route,$(BUILD)/4_cts.odb constraints/func.sdc constraints/common.sdc flow/route.tcl $(BACKEND_LOAD),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT ANTENNA_ITERATIONS ROUTE_END_ITERATION FILL_CELLS))
-$(BUILD)/5_route.odb: $(BUILD)/5_route.inputs
+$(BUILD)/5_route.odb: $(BUILD)/5_route.inputs $(LIBS) $(FAST_LIBS)
 	INPUT=$(BUILD)/4_cts.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
 
 # FINAL VIEWS
-$(eval $(call inputs,6_final,$(BUILD)/5_route.odb constraints/func.sdc constraints/common.sdc flow/final.tcl $(BACKEND_LOAD)))
-$(BUILD)/6_final.odb: $(BUILD)/6_final.inputs
+$(eval $(call inputs,6_final,$(BUILD)/5_route.odb constraints/func.sdc constraints/common.sdc flow/final.tcl))
+$(BUILD)/6_final.odb: $(BUILD)/6_final.inputs $(LIBS) $(FAST_LIBS)
 	INPUT=$(BUILD)/5_route.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
 
 # The layer map finds its LEFs relative to the DEF, so it is written beside it.
@@ -68,7 +70,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt $(CELL_GDS)
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 
-# OpenROAD's save_image writes nothing when the GUI runs offscreen here, so KLayout draws the GDS.
+# OpenROAD's save_image writes nothing when the GUI runs offscreen here, so KLayout draws the
+# GDS. Only M2 to M7 are shown, because the cells' base layers hide everything else.
 $(PICTURE): $(BUILD)/6_final.gds
 	$(PYTHON_EXE) -c "$$PICTURE_SCRIPT" $< $(PLATFORM_DIR)/KLayout/asap7.lyp $(PICTURE_WIDTH) $@
 
@@ -79,7 +82,15 @@ gds, layers, width, picture = sys.argv[1:]
 view = lay.LayoutView()
 view.load_layout(gds)
 view.load_layer_props(layers)
+view.set_config("background-color", "#000000")
 view.max_hier()
+metals = {20, 30, 40, 50, 60, 70}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current().dup()
+    properties.visible = properties.source_layer in metals
+    view.set_layer_properties(layer, properties)
+    layer.next()
 box = view.active_cellview().cell.dbbox()
 height = round(int(width) * box.height() / box.width())
 view.save_image_with_options(picture, int(width), height, 0, 0, 0, box, False)

@@ -21,6 +21,7 @@ set_dont_use $::env(DONT_USE)
 source flow/checks.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
 proc report_corners {stage} {
   foreach scene [get_scenes] {
@@ -36,9 +37,9 @@ if {$::env(STEP) eq "tree"} {
   read_sdc $::env(SDC)
 
   # SRAM CLOCK PINS
-  # The tree builder gives macros a tree of their own, which clocks them well ahead of the
-  # registers. Their clock pins are taken off before the tree is built and hung on the
-  # nearest register leaf afterwards.
+  # The SRAM clock pins are taken off before the tree is built and hung on the nearest
+  # register leaf afterwards, because the tree builder would give them a macro tree of their
+  # own that clocks them well ahead of the registers.
   set sram_clocks {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -55,7 +56,7 @@ if {$::env(STEP) eq "tree"} {
   # CLOCK TREE
   clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 
   # SRAM CLOCK LEAVES
   foreach {iterm root} $sram_clocks {
@@ -118,15 +119,16 @@ if {$::env(STEP) eq "tree"} {
   report_clock_latency -digits 1 -include_internal_latency > $reports/4_cts_latency.rpt
 
   # TIMING REPAIR
-  # Hold cells are freed only after the setup repair, which would otherwise pick them.
+  # The delay cells are freed only after the setup repair, which would otherwise pick them.
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  if {$::env(SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+  }
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   global_connect
   detailed_placement
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffering
   report_corners repaired
 } else {
   set ::clock_tree_built 1
@@ -136,9 +138,18 @@ if {$::env(STEP) eq "tree"} {
 
   # SHIFT HOLD REPAIR
   # The chains are only held in the shift mode, where the functional repair cannot see them.
+  # Every other register input keeps the functional repair's result, because hold buffers
+  # added here at the shift period would land on single-cycle functional paths.
+  set functional_pins {}
+  foreach pin [get_pins [all_registers -data_pins]] {
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+      lappend functional_pins $pin
+    }
+  }
+  set_false_path -hold -to $functional_pins
   estimate_parasitics -placement
   report_corners shift
-  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   global_connect
   report_corners shift_repaired

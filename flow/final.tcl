@@ -16,7 +16,6 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-source flow/checks.tcl
 set reports $::env(REPORTS)
 
 # VIEWS

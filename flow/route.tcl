@@ -39,6 +39,7 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/5_conge
 
 estimate_parasitics -global_routing
 report_corners global_route
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $reports/5_global_route_setup.rpt
 
 # ANTENNAS
 repair_antennas -iterations $::env(ANTENNA_ITERATIONS)
@@ -51,8 +52,7 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 check_antennas -report_file $reports/5_antenna.rpt
 check_supplies
 

@@ -38,3 +38,13 @@ cells plus macros.
      - not run
      - 20,041
      - ``r02_placement.rst``
+   * - R10
+     - 6b26b70
+     - detailed routing, stopped in the second pass
+     - -410.4 (global route)
+     - not read
+     - -32.8 (FF)
+     - 0
+     - 6,174 (router, unfinished)
+     - not read
+     - ``r10_backend.rst``
