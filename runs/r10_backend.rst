@@ -122,12 +122,18 @@ report:
    FAIL  crossings    2 of 4 items passed, 231 s
            fail unlisted/func: 60 crossings with no [[crossing]] entry: presetn (asynchronous) to u_prst_sync.meta_reg (pclk), ...
 
-The three failures point at the sign-off configuration rather than at the
-clock tree or routing. This run used a scratch copy of the configuration
-without the ``[[inserted]]`` entry for the scan ports, the ``[[allow]]``
-entries for the unused APB bits and the ``[[crossing]]`` entries, which
-``signoff/rpdcch.toml`` now has. They have not yet been run against a
-database, so whether equivalence and crossings pass with them is not known.
+The three failures pointed at the sign-off configuration, not at the clock
+tree or routing: that scratch copy had no ``[[inserted]]`` entry for the scan
+ports, no ``[[allow]]`` entries for the unused APB bits and no ``[[crossing]]``
+entries. With the entries now in ``signoff/rpdcch.toml`` (register names as the
+first run's ``crossings.tsv`` gave them, and two reserved record bits added to
+``[[allow]]``), the same database gives:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  crossings    8 of 8 items passed, 62 s
 
 Figures
 -------

@@ -47,13 +47,19 @@ modes = ["func"]
 reason = "both raw resets are asynchronous pins, each synchronized in its own domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "the reset synchronizers are scan flops too, and in shift mode they still take the raw resets first"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.xfer_req", "u_cfg_sync.xfer_ack", "u_rst_sync.rst"]
+from = ["u_apb_regs.xfer_req_reg", "u_apb_regs.u_ack_sync.d_reg", "rst_reg"]
 reason = "four-phase request and acknowledge of the APB crossing, and the core reset state seen by the APB slave"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.xfer_write", "u_apb_regs.xfer_addr", "u_apb_regs.xfer_wdata", "u_cfg_sync.xfer_rdata", "u_cfg_sync.xfer_err"]
+from = ["u_apb_regs.xfer_write_reg", "u_apb_regs.xfer_addr[*]_reg", "u_apb_regs.xfer_wdata[*]_reg", "u_apb_regs.xfer_rdata[*]_reg", "u_apb_regs.xfer_err_reg"]
 reason = "held stable while the synchronized request or acknowledge qualifies them"
 
 # STRUCTURE
@@ -66,3 +72,8 @@ reason = "reserved register bits read 0, and the ID constant is 0 in some of the
 what = "unread_input"
 names = ["apb_addr", "apb_wdata"]
 reason = "accesses are word aligned, so apb_addr[1:0] is ignored, and no register has write bits above bit 20"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[60]", "res_data[61]"]
+reason = "bits 61:60 are reserved in both record formats and always 0"
