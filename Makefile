@@ -19,12 +19,15 @@ check-cases:
 	$(PYTHON) model/make_cases.py --check
 
 # RTL SIMULATION
-SIM_DIR := build/sim
+# MULTIPLIERS=4 or 8 builds the bench at that combiner size, in a folder of its own.
+MULTIPLIERS ?=
+SIM_DIR := build/sim$(if $(MULTIPLIERS),_m$(MULTIPLIERS))
 SIM_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 $(SIM_DIR)/Vrpdcch_tb: design.json $(SIM_FILES) $(wildcard tb/models/*.sv)
 	mkdir -p $(SIM_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rpdcch_tb \
+	env -u LIBS verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rpdcch_tb \
+	  $(if $(MULTIPLIERS),-GMULTIPLIERS=$(MULTIPLIERS)) \
 	  -Mdir $(SIM_DIR) tb/models/*.sv $(SIM_FILES) > $(SIM_DIR)/build.log 2>&1 || (tail -40 $(SIM_DIR)/build.log; exit 1)
 
 sim: $(SIM_DIR)/Vrpdcch_tb

@@ -1,6 +1,9 @@
 // MMSE combiner that turns paired data REs into descrambled 6-bit LLRs.
 module combiner
   import rpdcch_pkg::*;
+#(
+  parameter int MULTIPLIERS = 8           // complex products a cycle, 4 or 8
+)
 (
   input  logic            clk,
   input  logic            rst,
@@ -24,8 +27,6 @@ module combiner
   output logic [3:0][5:0] llr,
   output logic            llr_last
 );
-
-  localparam int MULTIPLIERS = 8;           // complex products of one SFBC pair
 
   // One RE after operand rounding: tone[antenna][I/Q], est[antenna][port][I/Q].
   typedef struct packed {

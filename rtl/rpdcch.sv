@@ -1,6 +1,9 @@
 // R-PDCCH decoder for one LTE backhaul carrier.
 module rpdcch
   import rpdcch_pkg::*;
+#(
+  parameter int MULTIPLIERS = 8           // complex multipliers in the combiner, 4 or 8
+)
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -240,7 +243,9 @@ module rpdcch
   logic [3:0][5:0] llr;
   logic            llr_last;
 
-  combiner u_combiner (
+  combiner #(
+    .MULTIPLIERS (MULTIPLIERS)
+  ) u_combiner (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),

@@ -94,3 +94,8 @@ max = 6000
 figure = "bench_passthrough_cycles"
 min = 2
 max = 2
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"            # frozen outline 237.168 x 159.840 um, 1.5:1 at 52% starting utilization
+max = 37909

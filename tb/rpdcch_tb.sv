@@ -1,7 +1,9 @@
 `timescale 1ns / 1ps
 
 // Self-checking top-level testbench of the R-PDCCH decoder.
-module rpdcch_tb;
+module rpdcch_tb #(
+  parameter int MULTIPLIERS = 8
+);
 
   // LIMITS
   localparam int MAX_APB     = 256;
@@ -102,7 +104,9 @@ module rpdcch_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  rpdcch dut (
+  rpdcch #(
+    .MULTIPLIERS (MULTIPLIERS)
+  ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .pclk        (pclk),
