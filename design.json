@@ -78,7 +78,10 @@
       "+test=config",
       "+test=backpressure",
       "+test=resets",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=reg_worst",
+      "+test=gather",
+      "+test=waiting"
     ]
   },
   "spec": "doc/plan.rst",

@@ -371,6 +371,57 @@ def case_fullscale(source):
     return setup, plans, 0
 
 
+# Sixteen level-8 REG candidates per slot at K = 64, on the largest region of each slot.
+# CELL_ID 455 leaves 151 REGs (N_REG - 1) before w_0 in the second slot, the longest CCE
+# table walk.
+def case_reg_worst(source):
+    first = [(s, 8) for s in (0, 7, 3, 1, 6, 2, 5, 4, 0, 7, 3, 1, 6, 2, 5, 4)]
+    second = [(s, 8) for s in (0, 8, 4, 1, 7, 2, 6, 3, 5, 0, 8, 4, 1, 7, 2, 6)]
+    setup = Setup(reg=(True, True), cell_id=455, start_symbol=1, prb_count=8, sizes=(64, 64),
+                  noise_variance=0.25, rntis=((0x6A6A, True), (0x0F1E, True), (0, False), (0, False)),
+                  candidates=(first, second))
+    plans = []
+    for slot_number in (10, 11, 12, 13):
+        if slot_number % 2:
+            placements = [Placement((0, 8), 64, 0x6A6A), Placement((8, 8), 64, 0x0F1E)]
+        else:
+            placements = [Placement((0, 8), 64, (0x6A6A, 0x0F1E)[slot_number // 2 % 2])]
+        plans.append(SlotPlan(slot_number, placements, 0.25, 0.015625, taps=2, max_delay=10))
+    return setup, plans, 0
+
+
+# The first slot's list is empty. In the second slot candidate 0 carries a DCI, and
+# CELL_ID 113 leaves 37 REGs (N_REG - 1) before w_0, so the CCE table walk is long.
+def case_gather_empty(source):
+    second = [(0, 4), (0, 2), (2, 2), (0, 1), (1, 1), (2, 1), (3, 1)]
+    setup = Setup(reg=(True, True), cell_id=113, start_symbol=1, prb_count=2, sizes=(48, 64),
+                  noise_variance=0.25, rntis=((0x2B2B, True), (0, False), (0, False), (0, False)),
+                  candidates=((), second))
+    plans = []
+    for slot_number in range(20):
+        placements = [Placement((0, 4), (48, 64)[slot_number // 2 % 2], 0x2B2B)] if slot_number % 2 else []
+        plans.append(SlotPlan(slot_number, placements, 0.25, 0.0, taps=2, max_delay=8))
+    return setup, plans, 0
+
+
+# Second-slot searches of eight REG candidates last long enough for two later slots to
+# fill up behind them.
+def case_gather_queue(source):
+    first = [(0, 2), (1, 2), (2, 1), (0, 1)]
+    second = [(0, 2), (2, 2), (0, 4), (1, 1), (3, 1), (1, 2), (0, 1), (2, 1)]
+    setup = Setup(reg=(True, True), cell_id=250, start_symbol=1, prb_count=2, sizes=(40, 56),
+                  noise_variance=0.25, rntis=((0x7D00, True), (0x00D7, True), (0, False), (0, False)),
+                  candidates=(first, second))
+    plans = []
+    for slot_number in range(10):
+        if slot_number % 2:
+            placements = [Placement((0, 2), 40, 0x7D00), Placement((2, 2), 56, 0x00D7)]
+        else:
+            placements = [Placement((0, 2), 56, 0x00D7)]
+        plans.append(SlotPlan(slot_number, placements, 0.25, 0.0, taps=2, max_delay=8))
+    return setup, plans, 0
+
+
 CASES = {
     "workload": (case_workload, 101),
     "sizes": (case_sizes, 102),
@@ -391,6 +442,9 @@ CASES = {
     "ties": (case_ties, 117),
     "erasure": (case_erasure, 118),
     "fullscale": (case_fullscale, 119),
+    "reg_worst": (case_reg_worst, 120),
+    "gather_empty": (case_gather_empty, 121),
+    "gather_queue": (case_gather_queue, 122),
 }
 
 

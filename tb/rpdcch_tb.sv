@@ -1,9 +1,7 @@
 `timescale 1ns / 1ps
 
 // Self-checking top-level testbench of the R-PDCCH decoder.
-module rpdcch_tb #(
-  parameter int MULTIPLIERS = 8
-);
+module rpdcch_tb;
 
   // LIMITS
   localparam int MAX_APB     = 256;
@@ -104,9 +102,14 @@ module rpdcch_tb #(
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // The gate-level netlist has no parameters, so a combiner size is set only for an RTL build.
+`ifdef COMBINER_MULTIPLIERS
   rpdcch #(
-    .MULTIPLIERS (MULTIPLIERS)
+    .MULTIPLIERS (`COMBINER_MULTIPLIERS)
   ) dut (
+`else
+  rpdcch dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .pclk        (pclk),
@@ -150,6 +153,7 @@ module rpdcch_tb #(
   real         watchdog_us = 250.0;
   int          error_count = 0;
   int          max_errors = 8;
+  int          slot_bound = SLOT_BOUND;
   bit          trace = 1'b0;
 
   task automatic fail(input string message);
@@ -191,6 +195,7 @@ module rpdcch_tb #(
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("slot_bound=%d", slot_bound));
     trace = $test$plusargs("trace");
     seed = name_hash(test_name);
     void'($value$plusargs("seed=%d", seed));
@@ -627,6 +632,8 @@ module rpdcch_tb #(
     slot_end_cycle[s] = cycle;
     if (slot_measure[s] && !overrun && slot_last_tone[s]) begin
       slot_measured++;
+      $display("slot %0d: %0d cycles from its last tone word to its closing record", slot_ns[s],
+               cycle - slot_tone_cycle[s]);
       if (cycle - slot_tone_cycle[s] > slot_worst)
         slot_worst = int'(cycle - slot_tone_cycle[s]);
     end
@@ -693,6 +700,9 @@ module rpdcch_tb #(
       return;
     if (first_word && half_held && slot_tone_wait[c] <= HOLD_BOUND + BUBBLE)
       return;
+    // The block may take the first word into its input register and hold the second instead.
+    if (slot_tones_in[c] == 1 && half_held && slot_tone_wait[c] <= HOLD_BOUND + BUBBLE)
+      return;
     if (c == commit_slot && slot_tones_in[c] == 1
         && (older_busy || cycle <= older_end + COMMIT_SLACK || cycle <= slot_tone_start[c] + COMMIT_SLACK))
       return;
@@ -702,11 +712,11 @@ module rpdcch_tb #(
     if (c == commit_slot && slot_tones_in[c] == 1)
       fail($sformatf("second tone word of slot %0d still held %0d cycles after the older slots ended",
                      slot_ns[c], COMMIT_SLACK));
+    else if (half_held && slot_tones_in[c] <= 1)
+      fail($sformatf("tone word %0d of slot %0d held over %0d cycles", slot_tones_in[c], slot_ns[c], HOLD_BOUND));
     else if (!first_word)
       fail($sformatf("tone_ready low on word %0d of slot %0d, %0d cycles after its first word",
                      slot_tones_in[c], slot_ns[c], cycle - slot_tone_start[c]));
-    else if (half_held)
-      fail($sformatf("first tone word of slot %0d held over %0d cycles", slot_ns[c], HOLD_BOUND));
     else if (commit_maybe())
       fail($sformatf("first tone word of slot %0d still held %0d cycles after the older slots ended",
                      slot_ns[c], COMMIT_SLACK));
@@ -838,7 +848,7 @@ module rpdcch_tb #(
             threaten(o);
       end
       if (!tone_ready) begin
-        if (first_word)
+        if (slot_tones_in[serial] <= 1)
           slot_tone_wait[serial]++;
         if (cycle > bubble_until)
           judge_tone_wait(serial, first_word);
@@ -1552,8 +1562,24 @@ module rpdcch_tb #(
     run_cases(names, SPACED, est_lag);
     if (slot_measured == 0)
       fail("no slot was measured");
-    else if (slot_worst > SLOT_BOUND)
-      fail($sformatf("slot took %0d cycles, the bound is %0d", slot_worst, SLOT_BOUND));
+    else if (slot_worst > slot_bound)
+      fail($sformatf("slot took %0d cycles, the bound is %0d", slot_worst, slot_bound));
+  endtask
+
+  // Sixteen level-8 REG candidates at K = 64 in both slots, each slot measured on its own.
+  task automatic run_reg_worst();
+    load_case("reg_worst");
+    bench_check(case_register(ADDR_CTRL) == 32'hD && case_register(ADDR_CAND_COUNT) == 32'h1010
+                && case_register(ADDR_SIZES) == 32'h4040 && case_register(ADDR_REGION) == 32'h7_11C7,
+                "case reg_worst is not the REG worst case");
+    for (int i = 0; i < 16; i++)
+      bench_check(case_register(ADDR_CAND0 + 12'(4 * i)) >> 8 == 3 && case_register(ADDR_CAND1 + 12'(4 * i)) >> 8 == 3,
+                  "case reg_worst has a candidate below level 8");
+    run_workload('{"reg_worst"}, 0);
+    if (slot_measured != case_slots)
+      fail($sformatf("%0d of %0d slots measured", slot_measured, case_slots));
+    if (dci_count == 0)
+      fail("no DCI record came, so the search was not checked");
   endtask
 
   // Each slot is announced right after the last words of the one before, and its estimates come
@@ -2014,6 +2040,179 @@ module rpdcch_tb #(
              slot_ns[slot[1]], slot_est_wait[slot[1]]);
   endtask
 
+  // New estimates against a REG search that has just started. The est_first beat of the next
+  // slot comes a swept number of cycles after the last tone word, so the search is met while
+  // it waits, while its CCE table is built and while its first candidate combines.
+  task automatic run_gather();
+    int delays[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 14, 16, 20, 24, 32, 40, 48, 64, 80, 96};
+    int serial;
+    int odd;
+    int even;
+    int index;
+    int first_dcis;
+    int early_cuts = 0;
+    int dropped = 0;
+    int cut = 0;
+
+    load_case("gather_empty");
+    bench_check(case_slots == 20 && case_register(ADDR_CAND_COUNT) == 32'h0700 && case_register(ADDR_CTRL) == 32'hD,
+                "case gather_empty needs a frame with an empty first-slot list and REG candidates");
+    for (int i = 1; i < case_slots; i += 2)
+      bench_check(model_dcis_through(i, 0) > 0, "case gather_empty has a second slot without a DCI on candidate 0");
+    for (int i = 0; i < case_slots; i += 2)
+      bench_check(slot_rec_count[i] == 1, "case gather_empty gives a DCI record in a first slot");
+    configure_case();
+
+    // EMPTY LIST
+    announce(0, slot_number_of[0], 1'b1, 1'b1, 1'b0, serial);
+    send_estimates(0, serial, 0, slot_beats[0]);
+    send_tones(0, serial, 0, slot_tones[0]);
+    wait_streams_idle();
+    wait_ended(serial);
+    if (!slot_closed[serial] || slot_overrun[serial] || slot_dcis_seen[serial] != 0)
+      fail($sformatf("slot %0d with an empty list: expected a closing record with count 0 and no overrun bit",
+                     slot_ns[serial]));
+    expect_status(32'h0);
+
+    // SWEPT EST_FIRST
+    // Candidate 1 can not start combining within 100 cycles of the last tone word, because
+    // candidate 0 reads at least 72 words and is then written out in 32 cycles. A cut in that
+    // window leaves at most candidate 0's records.
+    foreach (delays[j]) begin
+      index = 2 * (j % 10) + 1;
+      first_dcis = model_dcis_through(index, 0);
+      wait_streams_idle();
+      announce(index, slot_number_of[index], 1'b1, 1'b1, 1'b0, odd);
+      send_estimates(index, odd, 0, slot_beats[index]);
+      send_tones(index, odd, 0, slot_tones[index]);
+      while (!slot_last_tone[odd])
+        tick();
+      ticks(delays[j]);
+
+      announce((index + 1) % case_slots, slot_number_of[(index + 1) % case_slots], 1'b1, 1'b1, 1'b0, even);
+      send_estimates((index + 1) % case_slots, even, 0, slot_beats[(index + 1) % case_slots]);
+      send_tones((index + 1) % case_slots, even, 0, slot_tones[(index + 1) % case_slots]);
+      wait_streams_idle();
+      wait_records();
+
+      if (slot_dropped[odd]) begin
+        dropped++;
+      end else if (!slot_closed[odd] || !slot_overrun[odd]) begin
+        fail($sformatf("slot %0d: est_first of slot %0d came %0d cycles after its last tone word, but it was neither dropped nor cut short",
+                       slot_ns[odd], slot_ns[even], delays[j]));
+      end else begin
+        cut++;
+        if (slot_dcis_seen[odd] > first_dcis)
+          fail($sformatf("slot %0d cut %0d cycles after its last tone word sent %0d DCI records, candidate 0 has %0d",
+                         slot_ns[odd], delays[j], slot_dcis_seen[odd], first_dcis));
+        if (slot_dcis_seen[odd] == 0)
+          early_cuts++;
+      end
+      if (!slot_closed[even] || slot_overrun[even] || slot_dcis_seen[even] != 0)
+        fail($sformatf("slot %0d with an empty list: expected a closing record with count 0 and no overrun bit",
+                       slot_ns[even]));
+      if (trace)
+        $display("delay %0d: slot %0d %s, %0d DCI records", delays[j], slot_ns[odd],
+                 slot_dropped[odd] ? "dropped" : "cut short", slot_dcis_seen[odd]);
+
+      // A cut search leaves STATUS.SLOT_LOST alone.
+      expect_status(lost_status());
+      if (lost_expected) begin
+        apb_write_word(ADDR_STATUS, STATUS_LOST);
+        expect_status(32'h0);
+      end
+    end
+
+    if (early_cuts == 0)
+      fail("no search was cut short before its first candidate had combined");
+    check_counters();
+    $display("gather: %0d searches dropped, %0d cut short, %0d of them before candidate 0", dropped, cut, early_cuts);
+  endtask
+
+  // A long search runs while the two slots after it fill up and wait: the first has tones only,
+  // the second has tones and estimates, and its first tone word cuts the search short. A fourth
+  // slot is then announced while both wait. With the next slot number it needs the half of the
+  // older waiting slot and drops it. With one slot number skipped it drops the younger one,
+  // and the older one, whose estimates can no longer come, closes with the overrun bit.
+  task automatic fill_queue(input int first, input bit skip);
+    int long_search;
+    int tones_only;
+    int complete;
+    int late;
+    int late_index = skip ? first + 4 : first + 3;
+
+    wait_streams_idle();
+    announce(first, slot_number_of[first], 1'b1, 1'b1, 1'b0, long_search);
+    send_estimates(first, long_search, 0, slot_beats[first]);
+    send_tones(first, long_search, 0, slot_tones[first]);
+    wait_streams_idle();
+    ticks(600);
+
+    announce(first + 1, slot_number_of[first + 1], 1'b1, 1'b1, 1'b0, tones_only);
+    send_tones(first + 1, tones_only, 0, slot_tones[first + 1]);
+    wait_streams_idle();
+
+    announce(first + 2, slot_number_of[first + 2], 1'b1, 1'b1, 1'b0, complete);
+    send_estimates(first + 2, complete, 0, slot_beats[first + 2]);
+    send_tones(first + 2, complete, 0, slot_tones[first + 2]);
+    wait_streams_idle();
+    bench_check(slot_open(long_search) && slot_last_tone[tones_only] && slot_last_tone[complete],
+                $sformatf("slots %0d and %0d were not both waiting behind slot %0d", slot_ns[tones_only],
+                          slot_ns[complete], slot_ns[long_search]));
+
+    // ANNOUNCED WHILE TWO WAIT
+    announce(late_index, slot_number_of[late_index], 1'b1, 1'b1, 1'b0, late);
+    send_tones(late_index, late, 0, slot_tones[late_index]);
+    wait_streams_idle();
+    if (skip) begin
+      send_estimates(late_index, late, 0, slot_beats[late_index]);
+    end else begin
+      wait_ended(complete);
+      send_estimates(late_index, late, 0, slot_beats[late_index]);
+    end
+    wait_records();
+
+    if (!slot_closed[long_search] || !slot_overrun[long_search])
+      fail($sformatf("slot %0d: expected a closing record with the overrun bit after the tones of slot %0d",
+                     slot_ns[long_search], slot_ns[complete]));
+    if (skip) begin
+      if (!slot_dropped[complete])
+        fail($sformatf("slot %0d was not dropped by the tones of slot %0d", slot_ns[complete], slot_ns[late]));
+      if (!slot_closed[tones_only] || !slot_overrun[tones_only] || slot_dcis_seen[tones_only] != 0)
+        fail($sformatf("slot %0d without estimates: expected a closing record with count 0 and the overrun bit",
+                       slot_ns[tones_only]));
+    end else begin
+      if (!slot_dropped[tones_only])
+        fail($sformatf("slot %0d was not dropped by the tones of slot %0d", slot_ns[tones_only], slot_ns[late]));
+      if (!slot_closed[complete] || slot_overrun[complete])
+        fail($sformatf("slot %0d: expected a normal closing record", slot_ns[complete]));
+    end
+    if (!slot_closed[late] || slot_overrun[late])
+      fail($sformatf("slot %0d: expected a normal closing record", slot_ns[late]));
+
+    expect_status(STATUS_LOST);
+    apb_write_word(ADDR_STATUS, STATUS_LOST);
+    expect_status(32'h0);
+  endtask
+
+  task automatic run_waiting();
+    int serial;
+
+    load_case("gather_queue");
+    bench_check(case_slots == 10 && case_register(ADDR_CAND_COUNT) == 32'h0804,
+                "case gather_queue needs ten slots with eight second-slot candidates");
+    configure_case();
+    announce(0, slot_number_of[0], 1'b1, 1'b1, 1'b0, serial);
+    send_estimates(0, serial, 0, slot_beats[0]);
+    send_tones(0, serial, 0, slot_tones[0]);
+    wait_streams_idle();
+    wait_ended(serial);
+
+    fill_queue(1, 1'b0);
+    fill_queue(5, 1'b1);
+    check_counters();
+  endtask
+
   task automatic run_resets();
     int first_serial;
 
@@ -2131,6 +2330,9 @@ module rpdcch_tb #(
       "backpressure": run_backpressure();
       "resets":       run_resets();
       "overrun":      run_overrun();
+      "reg_worst":    run_reg_worst();
+      "gather":       run_gather();
+      "waiting":      run_waiting();
       default:        fatal($sformatf("unknown test %s", test_name));
     endcase
 
