@@ -68,3 +68,13 @@ cells plus macros.
      - 0 (router), drc passed
      - 20,973
      - ``r12_signoff.rst``
+   * - R13
+     - 5fc412f
+     - bench and synthesis at MULTIPLIERS 4 and 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r13_multipliers.rst``
