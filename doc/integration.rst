@@ -59,27 +59,106 @@ Test
 Hand-off views
 --------------
 
-``make views`` after ``make final`` writes them from the final database, all
-under ``build/rpdcch``:
+``make views`` after ``make final`` writes every view from the final database
+into ``build/rpdcch/views``. ``make handoff`` copies the abstract and both
+timing models into ``views/``, where they are committed, and sign-off checks
+that the committed copies equal the ones just built (Liberty within 1% or
+0.5 ps). The views in ``views/`` come from R12, the routed run of the flow at
+commit ``47f30bc``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - file in ``build/rpdcch/views``
+     - written by
    * - layout
-     - ``6_final.gds`` (the SRAMs are abstract cells, to be merged with the
-       chip's memory GDS)
+     - ``rpdcch.gds`` (link to ``6_final.gds``)
+     - KLayout from the final DEF. The SRAMs are abstract cells, to be merged
+       with the chip's memory GDS.
    * - abstract
-     - ``views/rpdcch.lef``
-   * - timing models at SS and FF
-     - ``views/rpdcch.slow.lib``, ``views/rpdcch.fast.lib``
+     - ``rpdcch.lef``, committed
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing model at SS 0.63 V 100 C
+     - ``rpdcch.slow.lib``, committed
+     - ``write_timing_model``, SS libraries only, SPEF, ``constraints/views.sdc``
+   * - timing model at FF 0.77 V 0 C
+     - ``rpdcch.fast.lib``, committed
+     - ``write_timing_model``, FF libraries only, SPEF, ``constraints/views.sdc``
    * - netlist
-     - ``6_final.v``
+     - ``rpdcch.v`` (link to ``6_final.v``)
+     - ``write_verilog`` in the final stage, without supply pins
    * - parasitics
-     - ``6_final.spef``
+     - ``rpdcch.spef`` (link to ``6_final.spef``)
+     - OpenRCX in the final stage
    * - constraints
-     - ``views/rpdcch.sdc`` (mode ``func``) and ``constraints/``
+     - ``rpdcch.func.sdc``, ``rpdcch.shift.sdc``
+     - ``write_sdc`` after reading ``constraints/func.sdc`` or
+       ``constraints/shift.sdc`` with the SPEF
 
-Each timing model is written in a session with one corner loaded. The SRAMs
-have a typical view only, so every model arc through an SRAM is an estimate.
+The abstract is 237.168 x 159.840 um. Its 964 signal pins lie on the edges
+given in the specification (524 west, 322 east, 85 north, 33 south). ``VDD``
+and ``VSS`` are eleven M7 straps each, and M1 to M7 are obstructed over the
+whole block.
+
+The written SDC has every port budget against a named register clock pin, the
+one nearest the mean clock arrival of this layout. It must be written again
+whenever the block is routed again.
+
+One SPEF serves both corners. The kit ships one set of extraction rules with a
+single density model, so an extraction at FF would give the same file.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session of its own with only that
+corner's libraries loaded, because a model written with both corners loaded
+mixes their delays. The session reads ``constraints/views.sdc``,
+which is mode ``func`` without the port drivers and the output load.
+``write_timing_model`` would otherwise count the clock port's driving cell
+into every arc (29 ps of clock latency at SS, 11 ps at FF) and count the
+10 fF output load twice in each clock-to-output arc (26 ps at SS, 12 ps at
+FF). The chip brings its own drivers and loads.
+
+Note that the models carry no OCV derate and no clock uncertainty. Setup and
+hold are scalars, taken with an ideal edge at the port. Clock-to-output is a
+table over the load on the port. ``clk`` has a clock-tree path of 180 to
+313 ps at SS and 116 to 208 ps at FF, which the chip's clock tree balancing
+should use. The models are of mode ``func``. Scan shift is handed over as its
+SDC only.
+
+Two runs gave byte-identical models, with 2 and with 4 threads.
+
+``make compare-views`` times the routed block at each port, one corner a
+session, with the same constraints and the 10 fF load, and sets the figures
+beside those of the models. Setup and hold are taken back to the port as
+checks against the ``clk`` pin, the worst over every bit and both edges. From
+R12:
+
+======  ===============  ===============  =======  ======  ===========  ==========
+corner  port             figure           Liberty  routed  routed, OCV  difference
+======  ===============  ===============  =======  ======  ===========  ==========
+SS      ``tone_data``    setup            11.7     11.7    32.9         -21.2
+SS      ``tone_data``    hold             128.0    128.0   144.0        -16.0
+SS      ``est_data``     setup            -50.7    -50.7   -32.0        -18.7
+SS      ``est_data``     hold             121.7    121.8   139.0        -17.3
+SS      ``slot_valid``   setup            2.7      2.7     23.4         -20.7
+SS      ``slot_valid``   hold             68.7     68.7    87.6         -18.9
+SS      ``res_data``     clock to output  375.5    375.5   394.3        -18.8
+SS      ``pt_out_data``  clock to output  393.2    393.2   412.9        -19.6
+FF      ``tone_data``    setup            -34.1    -34.1   -21.5        -12.6
+FF      ``tone_data``    hold             104.5    104.5   115.4        -10.9
+FF      ``est_data``     setup            -67.1    -67.1   -55.8        -11.3
+FF      ``est_data``     hold             103.2    103.2   114.8        -11.6
+FF      ``slot_valid``   setup            -39.6    -39.6   -27.3        -12.3
+FF      ``slot_valid``   hold             67.8     67.8    79.8         -12.0
+FF      ``res_data``     clock to output  234.8    234.7   246.5        -11.7
+FF      ``pt_out_data``  clock to output  246.1    246.1   258.4        -12.3
+======  ===============  ===============  =======  ======  ===========  ==========
+
+All figures are in ps. "routed" is the block without derates and "routed,
+OCV" with the 5% derates of sign-off (10% on the SRAMs). Without derates the
+models equal the routed block within 0.1 ps. With them the block needs 11 to
+21 ps more than its models state, so the chip must apply its own OCV derate to
+the block's arcs or keep that much margin at these ports. The SRAMs have a
+typical view only, so every arc through an SRAM is an estimate.
