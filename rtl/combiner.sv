@@ -104,6 +104,23 @@ module combiner
     read_last <= {read_last[1], rd_last};
   end
 
+  // OPERAND SHIFTS
+  // Each group of operand rounders has its own copy of the shift fields, because the
+  // working-set registers fan out to all 24 rounders and their buffer tree took 170 ps of
+  // the read cycle (R14). The working set only changes between searches, so a copy one
+  // cycle late is never seen.
+  logic [1:0][1:0][2:0] tone_shift;       // [re][antenna]
+  logic [1:0][1:0][2:0] est_shift;
+
+  always_ff @(posedge clk) begin
+    for (int re = 0; re < 2; re++) begin
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        tone_shift[re][antenna] <= work.tone_shift;
+        est_shift[re][antenna]  <= work.est_shift;
+      end
+    end
+  end
+
   // OPERAND ROUNDING
   resource_t [1:0] word;
 
@@ -112,10 +129,10 @@ module combiner
       for (int antenna = 0; antenna < 2; antenna++) begin
         for (int part = 0; part < 2; part++) begin
           word[re].tone[antenna][part] =
-            round_operand(tone_rd_data[64*re+32*antenna+16*part +: 16], work.tone_shift);
+            round_operand(tone_rd_data[64*re+32*antenna+16*part +: 16], tone_shift[re][antenna]);
           for (int port = 0; port < 2; port++) begin
             word[re].est[antenna][port][part] =
-              round_operand(est_rd_data[128*re+64*antenna+32*port+16*part +: 16], work.est_shift);
+              round_operand(est_rd_data[128*re+64*antenna+32*port+16*part +: 16], est_shift[re][antenna]);
           end
           // One-layer mode ignores port 1, so its products and power drop out.
           if (work.dmrs) begin
