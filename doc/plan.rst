@@ -154,7 +154,8 @@ Each announced slot passes these states:
     closing record has its overrun bit set.
 
   The word or beat is held (ready low) until this is done, at most about 360
-  cycles (one level-8 candidate).
+  cycles (one level-8 candidate). A first tone word may instead be taken into
+  the block's input register, and the word after it is then held.
 * A candidate starts combining only when the estimate words of all its PRBs
   are in (for a REG candidate, all ``6 x PRB_COUNT`` words) and belong to its
   slot. If a later slot is announced before they are in, they can no longer
@@ -415,8 +416,13 @@ With 8 PRBs both level-8 candidates start at PRB 0, so a DCI sent there is
 found by both, and at K0 = K1 it gives four records. The bound leaves about 18% of margin, and it holds for every K, because the
 dematcher never stalls. It holds for every configuration whose sum of
 ``max(42 L + 47, 4K + 16)`` over the slot's candidates, plus about 300, is at
-most 6,000. Sixteen level-8 candidates (about 6,450 cycles) exceed it. The testbench measures it (``FIGURE slot_cycles``) on the
+most 6,000. Sixteen level-8 VRB candidates (about 6,450 cycles) exceed it. The testbench measures it (``FIGURE slot_cycles``) on the
 reference case and on sizes K = 44 and K = 64.
+
+A REG candidate combines 18 pairs a CCE, so a level-8 REG candidate takes
+about 150 cycles of combining and is decode bound. The REG worst case is 16
+level-8 candidates at K0 = K1 = 64 on the largest region, with the longest
+CCE table build (bench run ``reg_worst``). It takes 4,764 cycles.
 
 In DMRS mode the estimates follow the tones. The bound holds if the slot's last
 estimate beat arrives no later than 800 cycles after its last tone word, since
@@ -436,6 +442,13 @@ enable on ``scan_en``) stop the combiner pipeline, the dematcher arrays, the
 add-compare-select array and the traceback when idle. Each gate's enable is the
 unit's activity or its synchronized reset, so a reset always reaches the gated
 flops. The pass-through is never gated.
+
+Every SRAM clock has a gate of its own, enabled by the access enable of its
+port (``ce``, or ``wen`` and ``ren`` for the two ports of a soft buffer). These
+gates have their test enable tied low and no reset in their enable, because a
+macro has no reset and no chain passes through one. A soft buffer's word is
+read two cycles after its write at the earliest and is never written while a
+job reads the buffer, so its two port clocks may hang on different leaves.
 
 APB crossing
 ~~~~~~~~~~~~
@@ -498,7 +511,8 @@ by placement, with no chain ending on a synchronizer's first stage. The scan
 ports stand in the RTL with ``scan_out`` tied low and are listed as inserted. In
 mode ``func`` ``scan_en`` is 0 by case analysis. In mode ``shift`` both clocks run at
 10 ns and ``scan_en`` is a free 4 ns input, so its tree to every scan-enable and
-clock-gate test pin is timed.
+clock-gate test pin is timed. The SRAM clock gates' test pins are tied low and
+are not part of that tree.
 
 Implementation notes
 --------------------
@@ -604,10 +618,54 @@ M1 and M2 rails, M5 and M6 straps over the whole core (M5 over the macros to
 reach their M4 pins), M7 straps as the block's power pins. Signal routing uses
 M2 to M7. The chip's M8 and M9 feed the M7 straps, so static IR drop is judged
 with sources where the chip's M8 straps cross them. We assume M8 straps every
-40 um east-west, VDD and VSS alternating 20 um apart (44 feed points for each
-rail). The limit is 3% per rail.
+40 um east-west, VDD and VSS alternating 20 um apart. The limit is 3% per rail
+(21 mV).
 Memory power for the drop analysis is 4 mW per 256 x 128, 6 mW for the
-64 x 256, 3 mW per 256 x 64 and 1 mW per 32 x 46.
+64 x 256, 3 mW per 256 x 64 and 1 mW per 32 x 46, added to what the macros'
+own views give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch (VDD to VDD)
+     - spacing VDD to VSS
+   * - M5
+     - 0.120 um
+     - 10.8 um (2.16 um over macros)
+     - 0.072 um
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - 0.096 um
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - 0.128 um
+
+The drop is set by the distance from a macro to the nearest M8 row of its
+rail, not by the density of the logic. An M7 strap of 0.544 um has about
+0.74 ohm/um, and between two M8 rows of one rail a point can lie 20 um from
+both. The soft buffers on the north edge are the worst case: their VDD row is
+14 to 28 um away. The kit's view of the 32 x 46 register file charges
+1.345 pJ on every edge of each of its two clocks, so a soft buffer clocked
+every cycle draws 7.2 mW (10 mA a rail) in about 100 um2, some 25 times the
+logic's power density. Two changes bring it down.
+
+* Every SRAM clock is gated by the access enable of its port. The workload
+  enables the soft buffers' read ports 38% and their write ports 10% of the
+  cycles, the survivor banks 38%, the estimate store 27% and the tone banks
+  8%, so the memories' clock power falls by about two thirds.
+* M7 has a 5.4 um pitch instead of 21.6 um, so that more straps carry the
+  current from each M8 crossing into the north band. M7 carries little
+  signal wiring (1.7% of its tracks in R12), so the straps cost no routing.
+
+On R12's routed database the M7 pitch alone took the worst drop from 107 to
+48 mV on VDD and from 60 to 22 mV on VSS (at the soft buffers), and the ACS
+array and the estimate store from 21.5 and 20.1 mV to 11.9 and 12.9 mV. M6
+keeps its pitch, so the pass-through's tracks over the south macro row stay
+free (DR-12).
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -622,8 +680,11 @@ The tree for ``clk`` is built from the placed registers with the gates at the
 depth of a register leaf. A gate that drives more than 24 registers is copied
 for each group of nearby registers before the tree is built, so that no gate
 needs a subtree of its own. The dematcher's field gates (seven registers each)
-drive their registers directly. The SRAM clock pins are hung on the nearest
-register leaf after the tree is built. The clock wires are estimated on M5.
+drive their registers directly. Every gate is the kit's two-fold cell
+(ICGx2), because the smallest one gave the field registers 61 ps of slew at
+TT in R12. The SRAM clock gates are hung on the nearest register leaf after
+the tree is built, fed from the net above the leaf buffer, so that an SRAM is
+clocked at the depth of the registers. The clock wires are estimated on M5.
 
 .. list-table::
    :header-rows: 1
@@ -639,14 +700,35 @@ register leaf after the tree is built. The clock wires are estimated on M5.
 
 A register whose own input has at least 150 ps of slack may be clocked one
 buffer earlier than its leaf when it launches a failing path. The global-route
-step does this, and hold repair follows it.
+step does this, and hold repair follows it. The net above a leaf is a long
+trunk, so a register is moved only where that net's slew at the leaf buffer
+is at most 45 ps at SS. A register whose D input is a constant (a bit that
+synthesis tied off) has no timed input and is never moved.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+Every SRAM input needs 50 ps of hold in the macros' views, which are typical
+only. At SS the memories' internal delays are about 1.4 times the typical
+ones, so the requirement there would be about 70 ps, and the views understate
+it by about 20 ps. At FF they overstate it. Hold repair gives every register
+and SRAM input a margin of 10 ps at both corners. At global route each SRAM
+input whose hold slack is still under the 20 ps guard band gets a hold cell
+(HB2xp67) of its own. R12 used 40 ps, a figure taken from a routed timing
+report that had not read the extracted parasitics back, and placed 841 such
+cells.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen. The outline that the frozen RTL gives at 52% starting
 utilization is a die of 237.168 x 159.840 um (37,909 um2, 1.484:1, long side
-east-west) with a core of 232.848 x 155.520 um. The synthesized netlist has
-74,707 cells of 9,959 um2 at the floorplan and the nine macros 8,783 um2,
-which fill 51.8% of the core. A later RTL change needs a reason from a run
-report, a review finding or a failing test.
+east-west) with a core of 232.848 x 155.520 um. A later RTL change needs a
+reason from a run report, a review finding or a failing test.
+
+One change has been made since. R12's static drop at the soft buffers (107 mV)
+came from SRAM clock power charged on every edge, so each SRAM clock is now
+gated by its access enable (see Power grid). With it the synthesized netlist
+has 75,081 cells of 9,983 um2 at the floorplan and the nine macros 8,783 um2,
+which fill 51.8% of the core, and the outline is unchanged. The half-rate
+combiner was measured and not taken (R13), so ``MULTIPLIERS`` is 8.

@@ -59,6 +59,9 @@ if {$::env(STEP) eq "tree"} {
     }
     set count [llength $sinks]
     if {$count <= $::env(GATE_FANOUT)} {
+      # The dematcher's field gates drive their seven registers with no tree, and the
+      # kit's smallest gate gave them 61 ps of clock slew at TT (91 ps at SS).
+      $inst swapMaster $gate_master
       continue
     }
 
@@ -151,6 +154,11 @@ if {$::env(STEP) eq "tree"} {
     }
     foreach iterm [$inst getITerms] {
       if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        # A gated SRAM clock is hung by its gate's clock pin instead.
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set iterm [[$driver getInst] findITerm CLK]
+        }
         lappend sram_clocks $iterm [$iterm getNet]
         $iterm disconnect
       }
@@ -226,7 +234,14 @@ if {$::env(STEP) eq "tree"} {
 
     # Each SRAM clock pin gets a buffer of its own beside the leaf buffer, fed from the same
     # net. Hung on the leaf itself, two tone banks took 94 ps of slew to 77 registers there.
+    # An SRAM's clock gate takes the buffer's place.
     set leaf_buffer [[$best getFirstOutput] getInst]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm connect [[$leaf_buffer findITerm A] getNet]
+      puts [format "%s clocked beside %s, %.1f um from it" [[$iterm getInst] getName] \
+        [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+      continue
+    }
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_[incr sram_buffers]]
     set buffer_net [odb::dbNet_create $block sram_clock_net_$sram_buffers]
     $buffer_net setSigType CLOCK

@@ -8,8 +8,20 @@ module tone_bank (
   output logic [127:0] rdata
 );
 
+  // CLOCK GATE
+  // The macro's view charges its clock power on every edge, enabled or not, so the clock
+  // runs only in cycles that access it.
+  logic ram_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .gclk        (ram_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -15,6 +15,13 @@ module fakeram_256x64 #(
 
   logic [BITS-1:0] mem [WORD_DEPTH];
 
+  // IDLE EDGES
+  // The block gates every SRAM clock with the access enable, so an edge with the enable low
+  // is a design fault (the clock power is charged on every edge).
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) $fatal(1, "%m: clock edge with ce_in low");
+  end
+
   // An unknown write enable or address spoils the whole array, as in the kit's model.
   always_ff @(posedge clk) begin
     if (ce_in) begin

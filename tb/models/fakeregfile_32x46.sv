@@ -18,6 +18,17 @@ module fakeregfile_32x46 #(
 
   logic [BITS-1:0] mem [WORD_DEPTH];
 
+  // IDLE EDGES
+  // The block gates each port's clock with its enable, so an edge with the enable low is a
+  // design fault (the clock power is charged on every edge).
+  always @(posedge wclk) begin
+    if (wen_in === 1'b0) $fatal(1, "%m: write clock edge with wen_in low");
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in === 1'b0) $fatal(1, "%m: read clock edge with ren_in low");
+  end
+
   // WRITE PORT
   // Only the bits with their mask bit set are written.
   always_ff @(posedge wclk) begin
