@@ -27,7 +27,7 @@ SIM_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")
 $(SIM_DIR)/Vrpdcch_tb: design.json $(SIM_FILES) $(wildcard tb/models/*.sv)
 	mkdir -p $(SIM_DIR)
 	env -u LIBS verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rpdcch_tb \
-	  $(if $(MULTIPLIERS),-GMULTIPLIERS=$(MULTIPLIERS)) \
+	  $(if $(MULTIPLIERS),+define+COMBINER_MULTIPLIERS=$(MULTIPLIERS)) \
 	  -Mdir $(SIM_DIR) tb/models/*.sv $(SIM_FILES) > $(SIM_DIR)/build.log 2>&1 || (tail -40 $(SIM_DIR)/build.log; exit 1)
 
 sim: $(SIM_DIR)/Vrpdcch_tb
@@ -48,7 +48,10 @@ bench:
 early: build/rpdcch/3_place.odb
 	$(SIGNOFF) run signoff/rpdcch.toml --early build/rpdcch/3_place.odb
 
-ci: check-cases bench place check-floorplan early
+# The bench and the flow up to placement share nothing, so they run side by side.
+ci:
+	$(MAKE) --no-print-directory -j 3 check-cases bench place
+	$(MAKE) --no-print-directory check-floorplan early
 
 # Every own check runs even after another has failed, and the target fails if any did.
 # The outline is judged on the floorplan, where the core was sized from the netlist.
@@ -66,3 +69,4 @@ clean:
 
 include scripts/checks.mk
 include flow/backend.mk
+include flow/eco.mk

@@ -15,7 +15,8 @@ HOLD_BUFFER_PERCENT = 8
 # ROUTING
 ROUTING_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.3 M7 0.3
 SKEW_INPUT_SLACK = 150
-MACRO_HOLD_MARGIN = 40
+SKEW_PARENT_SLEW = 55
+MACRO_HOLD_MARGIN = 20
 MACRO_HOLD_CELL = HB2xp67_ASAP7_75t_L
 ANTENNA_ITERATIONS = 3
 ROUTE_END_ITERATION = 64
@@ -28,8 +29,9 @@ LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,$(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY = fake.*
 PICTURE = runs/layout.png
-PICTURE_WIDTH = 800
+PICTURE_WIDTH = 900
 SOUTH_ROW_PICTURE = runs/south_row_m6.png
+SOUTH_ROW_WIDTH = 800
 SOUTH_ROW_UM = 0,0,236.736,90
 
 # The fast corner uses the same Vt groups as the slow one. The SRAMs have a typical view only.
@@ -38,16 +40,16 @@ FAST_LIBS := $(foreach vt,$(REPAIR_VT),$(call fast_libs,$(vt)))
 
 export FAST_LIBS GATE_FANOUT GATE_CELL GATE_TREE_SINKS CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
-export ROUTING_ADJUSTMENTS SKEW_INPUT_SLACK MACRO_HOLD_MARGIN MACRO_HOLD_CELL ANTENNA_ITERATIONS ROUTE_END_ITERATION FILL_CELLS
+export ROUTING_ADJUSTMENTS SKEW_INPUT_SLACK SKEW_PARENT_SLEW MACRO_HOLD_MARGIN MACRO_HOLD_CELL ANTENNA_ITERATIONS ROUTE_END_ITERATION FILL_CELLS
 
 BACKEND_LOAD := flow/checks.tcl
 
-.PHONY: cts route final views
+.PHONY: cts route final views handoff compare-views
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.gds $(PICTURE) $(SOUTH_ROW_PICTURE)
-views: $(foreach corner,slow fast,$(VIEWS)/$(TOP).$(corner).lib)
+views: $(foreach view,slow.lib fast.lib lef func.sdc shift.sdc gds v spef,$(VIEWS)/$(TOP).$(view))
 
 # CLOCK TREE
 $(eval $(call inputs,4_1_tree,$(BUILD)/3_place.odb constraints/func.sdc constraints/common.sdc flow/cts.tcl $(BACKEND_LOAD),REPAIR_VT DONT_USE GATE_FANOUT GATE_CELL GATE_TREE_SINKS CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT))
@@ -60,7 +62,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs $(LIBS) $(FAST_LIBS)
 	STEP=shift INPUT=$(BUILD)/4_1_tree.odb SDC=constraints/shift.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/4_2_shift_hold.log flow/cts.tcl
 
 # ROUTING
-$(eval $(call inputs,5_1_global,$(BUILD)/4_cts.odb constraints/func.sdc constraints/common.sdc flow/route.tcl $(BACKEND_LOAD),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS SKEW_INPUT_SLACK MACRO_HOLD_MARGIN MACRO_HOLD_CELL SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ANTENNA_ITERATIONS FILL_CELLS))
+$(eval $(call inputs,5_1_global,$(BUILD)/4_cts.odb constraints/func.sdc constraints/common.sdc flow/route.tcl $(BACKEND_LOAD),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS SKEW_INPUT_SLACK SKEW_PARENT_SLEW MACRO_HOLD_MARGIN MACRO_HOLD_CELL SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ANTENNA_ITERATIONS FILL_CELLS))
 $(BUILD)/5_1_global.odb: $(BUILD)/5_1_global.inputs $(LIBS) $(FAST_LIBS)
 	STEP=global INPUT=$(BUILD)/4_cts.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/5_1_global.log flow/route.tcl
 
@@ -69,17 +71,54 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.inputs $(LIBS) $(FAST_LIBS)
 	STEP=detail INPUT=$(BUILD)/5_1_global.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/5_2_detail.log flow/route.tcl
 
 # FINAL VIEWS
-$(eval $(call inputs,6_final,$(BUILD)/5_route.odb constraints/func.sdc constraints/common.sdc flow/final.tcl flow/extract.tcl))
+$(eval $(call inputs,6_final,$(BUILD)/5_3_eco.odb constraints/func.sdc constraints/common.sdc flow/final.tcl flow/extract.tcl))
 $(BUILD)/6_final.odb: $(BUILD)/6_final.inputs $(LIBS) $(FAST_LIBS)
-	INPUT=$(BUILD)/5_route.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
+	INPUT=$(BUILD)/5_3_eco.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
 
 # HAND-OFF VIEWS
-# Liberty at each corner, the abstract LEF and the constraints as read, beside the GDS,
-# netlist and SPEF of the final stage.
-$(VIEWS)/$(TOP).%.lib: $(BUILD)/6_final.odb flow/views.tcl $(LIBS) $(FAST_LIBS)
+# The timing models are written from the views constraints, one corner a session. The SDC of
+# each mode is written as the session read it, with the reference pins resolved. The GDS,
+# netlist and SPEF of the final stage are linked in, so that the folder holds every view.
+$(VIEWS)/$(TOP).%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl constraints/views.sdc constraints/func.sdc constraints/common.sdc $(LIBS) $(FAST_LIBS) | $(LOGS)
 	mkdir -p $(VIEWS)
-	CORNER=$* INPUT=$< SDC=constraints/func.sdc SPEF=$(BUILD)/6_final.spef VIEWS=$(VIEWS) \
+	VIEW=lib CORNER=$* INPUT=$< SDC=constraints/views.sdc SPEF=$(BUILD)/6_final.spef VIEWS=$(VIEWS) \
 	  $(OPENROAD) -log $(LOGS)/7_views_$*.log flow/views.tcl
+
+$(VIEWS)/$(TOP).%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl constraints/%.sdc constraints/common.sdc $(LIBS) | $(LOGS)
+	mkdir -p $(VIEWS)
+	VIEW=sdc CORNER=slow MODE=$* INPUT=$< SDC=constraints/$*.sdc SPEF=$(BUILD)/6_final.spef VIEWS=$(VIEWS) \
+	  $(OPENROAD) -log $(LOGS)/7_views_$*_sdc.log flow/views.tcl
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/6_final.odb flow/views.tcl | $(LOGS)
+	mkdir -p $(VIEWS)
+	VIEW=lef CORNER=slow INPUT=$< VIEWS=$(VIEWS) $(OPENROAD) -log $(LOGS)/7_views_lef.log flow/views.tcl
+
+# The final stage writes its netlist and SPEF beside the database.
+$(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
+
+$(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef: $(VIEWS)/$(TOP).%: $(BUILD)/6_final.%
+	mkdir -p $(VIEWS)
+	ln -sf ../$(notdir $<) $@
+
+# The committed copies in views/ are what sign-off compares with the ones just built.
+HANDOFF = $(foreach view,lef slow.lib fast.lib,views/$(TOP).$(view))
+
+handoff: $(HANDOFF)
+
+views/%: $(VIEWS)/%
+	mkdir -p views
+	cp $< $@
+
+# Liberty and routed timing at the same ports, one corner a session, at the output load of mode func.
+compare-views: $(foreach corner,slow fast,$(VIEWS)/$(TOP).$(corner).lib) flow/compare_views.tcl scripts/compare_views.py | $(REPORTS)
+	@load=$$(sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' constraints/common.sdc); \
+	test -n "$$load" || { echo "compare-views: no set_load on all outputs in constraints/common.sdc"; exit 1; }; \
+	for corner in slow fast; do \
+	  LOAD=$$load CORNER=$$corner INPUT=$(BUILD)/6_final.odb SDC=constraints/views.sdc SPEF=$(BUILD)/6_final.spef \
+	    OUTPUT=$(REPORTS)/compare_views_$$corner.tsv $(OPENROAD) -log $(LOGS)/7_compare_$$corner.log flow/compare_views.tcl || exit 1; \
+	done; \
+	$(PYTHON) scripts/compare_views.py $(VIEWS)/$(TOP) $(REPORTS)/compare_views $$load > $(REPORTS)/compare_views.rst
+	@cat $(REPORTS)/compare_views.rst
 
 # The layer map finds its LEFs relative to the DEF, so it is written beside it.
 $(BUILD)/klayout.lyt: $(LAYER_MAP)
@@ -92,13 +131,14 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt $(CELL_GDS)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 
 # OpenROAD's save_image writes nothing when the GUI runs offscreen here, so KLayout draws the
-# GDS. Only M2 to M7 are shown, because the cells' base layers hide everything else.
-$(PICTURE): $(BUILD)/6_final.gds
-	$(PYTHON_EXE) -c "$$PICTURE_SCRIPT" $< $(PLATFORM_DIR)/KLayout/asap7.lyp $(PICTURE_WIDTH) $@ 20,30,40,50,60,70
+# picture. The README's shows the cells shaded by unit, the macros and the M6 and M7 straps.
+$(PICTURE): $(BUILD)/6_final.odb scripts/layout_picture.py | $(LOGS)
+	INPUT=$< OUTPUT=$@ WIDTH=$(PICTURE_WIDTH) $(ODB_PYTHON) scripts/layout_picture.py > $(LOGS)/6_picture.log 2>&1 \
+	  || { tail -5 $(LOGS)/6_picture.log; exit 1; }
 
 # M6 alone over the south macro row, where the pass-through crosses the tone and survivor banks.
 $(SOUTH_ROW_PICTURE): $(BUILD)/6_final.gds
-	$(PYTHON_EXE) -c "$$PICTURE_SCRIPT" $< $(PLATFORM_DIR)/KLayout/asap7.lyp $(PICTURE_WIDTH) $@ 60 $(SOUTH_ROW_UM)
+	$(PYTHON_EXE) -c "$$PICTURE_SCRIPT" $< $(PLATFORM_DIR)/KLayout/asap7.lyp $(SOUTH_ROW_WIDTH) $@ 60 $(SOUTH_ROW_UM)
 
 define PICTURE_SCRIPT
 import sys

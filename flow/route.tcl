@@ -77,12 +77,22 @@ if {$::env(STEP) eq "global"} {
     if {[lsearch -exact $moved $inst] >= 0 || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
       continue
     }
+    # A register whose input has no timed path (a constant bit, its D tied by synthesis)
+    # reads an infinite slack and is left where it is.
     set input_slack [get_property [get_pins -of_objects $cell -filter "lib_pin_name == D"] slack_max]
-    if {$input_slack eq "" || $input_slack < $::env(SKEW_INPUT_SLACK)} {
+    if {![string is double -strict $input_slack] || $input_slack > 1e6 || $input_slack < $::env(SKEW_INPUT_SLACK)} {
       continue
     }
     set leaf_buffer [[$clock_pin getNet] getFirstOutput]
     if {$leaf_buffer eq "NULL" || ![string match BUF* [[[$leaf_buffer getInst] getMaster] getName]]} {
+      continue
+    }
+
+    # The net above a leaf is a long trunk. Where its slew at the leaf buffer is already high,
+    # a register hung on it breaks the clock slew limit (74 ps at TT in R12).
+    set parent_slew [get_property [get_pins [[$leaf_buffer getInst] getName]/A] slew_max]
+    if {$parent_slew > $::env(SKEW_PARENT_SLEW)} {
+      puts "[$inst getName] kept on its leaf, [format %.1f $parent_slew] ps of slew above it"
       continue
     }
     set parent [[[$leaf_buffer getInst] findITerm A] getNet]
@@ -97,8 +107,8 @@ if {$::env(STEP) eq "global"} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
   # SRAM INPUT HOLD
-  # The SRAMs have a typical view only, so their hold at FF is an estimate. Each SRAM input
-  # under a margin of its own gets a hold cell.
+  # The SRAMs have a typical view only, which understates their 50 ps hold requirement at SS
+  # by about 20 ps. Each SRAM input under that guard band gets a hold cell.
   set macro_holds 0
   foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1" *] -filter "direction == input"] {
     set slack [get_property $pin slack_min]

@@ -83,3 +83,142 @@ reason = "bits 61:60 are reserved in both record formats and always 0"
 [power]
 sources.VDD = [["M7", 5.832, 10.0], ["M7", 27.432, 10.0], ["M7", 49.032, 10.0], ["M7", 70.632, 10.0], ["M7", 92.232, 10.0], ["M7", 113.832, 10.0], ["M7", 135.432, 10.0], ["M7", 157.032, 10.0], ["M7", 178.632, 10.0], ["M7", 200.232, 10.0], ["M7", 221.832, 10.0], ["M7", 5.832, 50.0], ["M7", 27.432, 50.0], ["M7", 49.032, 50.0], ["M7", 70.632, 50.0], ["M7", 92.232, 50.0], ["M7", 113.832, 50.0], ["M7", 135.432, 50.0], ["M7", 157.032, 50.0], ["M7", 178.632, 50.0], ["M7", 200.232, 50.0], ["M7", 221.832, 50.0], ["M7", 5.832, 90.0], ["M7", 27.432, 90.0], ["M7", 49.032, 90.0], ["M7", 70.632, 90.0], ["M7", 92.232, 90.0], ["M7", 113.832, 90.0], ["M7", 135.432, 90.0], ["M7", 157.032, 90.0], ["M7", 178.632, 90.0], ["M7", 200.232, 90.0], ["M7", 221.832, 90.0], ["M7", 5.832, 130.0], ["M7", 27.432, 130.0], ["M7", 49.032, 130.0], ["M7", 70.632, 130.0], ["M7", 92.232, 130.0], ["M7", 113.832, 130.0], ["M7", 135.432, 130.0], ["M7", 157.032, 130.0], ["M7", 178.632, 130.0], ["M7", 200.232, 130.0], ["M7", 221.832, 130.0]]
 sources.VSS = [["M7", 5.160, 30.0], ["M7", 26.760, 30.0], ["M7", 48.360, 30.0], ["M7", 69.960, 30.0], ["M7", 91.560, 30.0], ["M7", 113.160, 30.0], ["M7", 134.760, 30.0], ["M7", 156.360, 30.0], ["M7", 177.960, 30.0], ["M7", 199.560, 30.0], ["M7", 221.160, 30.0], ["M7", 5.160, 70.0], ["M7", 26.760, 70.0], ["M7", 48.360, 70.0], ["M7", 69.960, 70.0], ["M7", 91.560, 70.0], ["M7", 113.160, 70.0], ["M7", 134.760, 70.0], ["M7", 156.360, 70.0], ["M7", 177.960, 70.0], ["M7", 199.560, 70.0], ["M7", 221.160, 70.0], ["M7", 5.160, 110.0], ["M7", 26.760, 110.0], ["M7", 48.360, 110.0], ["M7", 69.960, 110.0], ["M7", 91.560, 110.0], ["M7", 113.160, 110.0], ["M7", 134.760, 110.0], ["M7", 156.360, 110.0], ["M7", 177.960, 110.0], ["M7", 199.560, 110.0], ["M7", 221.160, 110.0], ["M7", 5.160, 150.0], ["M7", 26.760, 150.0], ["M7", 48.360, 150.0], ["M7", 69.960, 150.0], ["M7", 91.560, 150.0], ["M7", 113.160, 150.0], ["M7", 134.760, 150.0], ["M7", 156.360, 150.0], ["M7", 177.960, 150.0], ["M7", 199.560, 150.0], ["M7", 221.160, 150.0]]
+
+# HAND-OFF VIEWS
+# make handoff copies them from build/rpdcch/views after make views.
+[[rebuilt]]
+committed = "views/rpdcch.lef"
+built = "build/rpdcch/views/rpdcch.lef"
+
+[[rebuilt]]
+committed = "views/rpdcch.slow.lib"
+built = "build/rpdcch/views/rpdcch.slow.lib"
+
+[[rebuilt]]
+committed = "views/rpdcch.fast.lib"
+built = "build/rpdcch/views/rpdcch.fast.lib"
+
+# PLANTED FAULTS
+# Review findings, each brought back by a patch and caught by the bench or gatesim
+[[fault]]
+patch = "tests/faults/dr01_quarter_rate.patch"
+fails = "bench:run/test=sizes"
+
+[[fault]]
+patch = "tests/faults/dr02_stream0_flush.patch"
+fails = "bench:run/test=elens"
+
+[[fault]]
+patch = "tests/faults/dr03_stale_sums.patch"
+fails = "bench:run/test=resets"
+
+# The quick bench starts every flop at zero, so only random start states show this one.
+[[fault]]
+patch = "tests/faults/dr04_gate_reset.patch"
+build = "make synth"
+fails = "gatesim"
+
+[[fault]]
+patch = "tests/faults/dr07_k65_accepted.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/dr08_okay_after_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/sr2_early_slot_unflagged.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/sr3_pair_estimate.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/sr4_estimates_replaced.patch"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+patch = "tests/faults/sr5_commit_mid_search.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/rv1_commit_when_idle.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/rv2_unbounded_hold.patch"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+patch = "tests/faults/rv3_drop_frees_store.patch"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+patch = "tests/faults/rv4_narrow_power.patch"
+fails = "bench:run/test=cases"
+
+[[fault]]
+patch = "tests/faults/rv5_request_in_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/rv6_read_data_reset.patch"
+fails = "bench:run/test=resets"
+
+# A free-running SRAM clock passes every result check, so the memory models stop on it.
+[[fault]]
+patch = "tests/faults/cg2_tone_bank_clock_free.patch"
+fails = "bench:run/test=workload"
+
+# Own checks, each on a damaged input
+[[fault]]
+patch = "tests/faults/four_state_queue_count.patch"
+command = "make four-state"
+says = "FOUR-STATE FAIL"
+
+[[fault]]
+name = "outline_square_die"
+build = "openroad -no_splash -exit -python tests/faults/square_die.py"
+command = "make outline DB=build/rpdcch/2_1_floorplan.odb"
+says = "OUTLINE FAIL"
+needs = ["build/rpdcch/2_1_floorplan.odb"]
+
+# The placed database is taken as it is, because the copy's sources may be newer than it.
+[[fault]]
+name = "floorplan_turned_macro"
+build = "openroad -no_splash -exit -python tests/faults/turned_macro.py"
+command = "make check-floorplan -o build/rpdcch/3_place.odb"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["build/rpdcch/3_place.odb"]
+
+[[fault]]
+name = "vt_mix_slvt_swap"
+build = "openroad -no_splash -exit -python tests/faults/slvt_swap.py"
+command = "make vt-mix DB=build/rpdcch/6_final.odb"
+says = "VT MIX FAIL"
+needs = ["build/rpdcch/6_final.odb"]
+release = true
+
+[[fault]]
+name = "port_clock_slow_buffer"
+build = "openroad -no_splash -exit -python tests/faults/slow_port_clock.py"
+command = "make port-clock THREADS=4"
+says = "PORT CLOCK FAIL"
+needs = ["build/rpdcch/6_final.odb", "build/rpdcch/lib/*"]
+release = true
+
+[[fault]]
+patch = "tests/faults/review_acs_multicycle.patch"
+command = "make review-paths THREADS=4"
+says = "REVIEW PATHS FAIL"
+needs = ["build/rpdcch/6_final.odb", "build/rpdcch/6_final.spef", "build/rpdcch/lib/*"]
+release = true
+
+[[fault]]
+name = "scan_shift_cut_chain"
+build = "python3 tests/faults/cut_scan_in.py"
+command = "make scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/rpdcch/6_final.v"]
+release = true

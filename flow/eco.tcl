@@ -1,0 +1,224 @@
+suppress_message STA 1212
+
+# LIBRARIES BY CORNER
+define_corners slow fast
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+source flow/checks.tcl
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+set threads 4
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+# Extraction drops the router's patches from the session, so the routed database is
+# extracted in a session of its own and the repair session only reads the SPEF.
+if {$::env(STEP) eq "extract"} {
+  set spef $::env(SPEF)
+  source flow/extract.tcl
+  exit
+}
+
+# Each corner gets the SPEF on its own. Read once for both, the fast corner's hold
+# came out 0.35 ps worse than in sign-off, on another endpoint.
+proc read_corners {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc worst {scene side} {
+  expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}
+}
+
+proc report_corners {stage} {
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      puts [format "%s %s %s worst slack %.2f" $stage $scene $side [worst $scene $side]]
+    }
+  }
+}
+
+proc remove_wires {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# EXTRACTED TIMING BEFORE
+read_corners $::env(SPEF)
+report_corners routed
+set setup_before [worst slow max]
+set hold_before [worst fast min]
+report_checks -path_delay max -scene slow -fields {slew cap fanout} -digits 2 > $reports/5_eco_setup_before.rpt
+report_checks -path_delay min -scene fast -fields {slew cap fanout} -digits 2 > $reports/5_eco_hold_before.rpt
+
+# A clean route is passed on unchanged.
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts [format "eco slack SS setup %.2f ps, FF hold %.2f ps, nothing to repair" $setup_before $hold_before]
+  write_db $::env(OUTPUT)
+  exit
+}
+
+# THRESHOLD SWAPS
+# The session loads the routing guides into the global router before any cell changes,
+# because a master swap with no global route loaded crashes in its callback. A swap between
+# LVT and SLVT keeps the footprint and pins, so the routed wires stay as they are.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_size_down
+report_corners swapped
+if {[worst slow max] >= 0 && [worst fast min] >= 0} {
+  write_db $::env(OUTPUT)
+  puts [format "eco slack SS setup %.2f -> %.2f ps, FF hold %.2f -> %.2f ps, threshold swaps only, no routing changed" \
+    $setup_before [worst slow max] $hold_before [worst fast min]]
+  exit
+}
+
+# Fillers are taken out so the changed cells can be legalised next to where they stand.
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# SETUP
+# Threshold swaps first, then sizing, on the extracted parasitics.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap,sizeup -skip_last_gasp -verbose
+report_corners setup_repaired
+
+# HOLD
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 200 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
+  lappend endpoints [get_property $path endpoint]
+}
+set holds 0
+foreach pin $endpoints {
+  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name eco_hold_$holds -net_name eco_hold_net_$holds
+  puts "hold cell eco_hold_$holds on [get_full_name $pin]"
+  incr holds
+}
+puts "hold cells inserted: $holds"
+report_corners hold_repaired
+
+# CHANGED CELLS
+# A swap between LVT and SLVT keeps the footprint and pins. Every other change (a new
+# cell, another size) is legalised and has its nets routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+  } elseif {[regsub {_ASAP7_75t_S?L$} [dict get $masters $name] ""] ne [regsub {_ASAP7_75t_S?L$} $master ""]} {
+    lappend changed $inst
+  }
+}
+set swaps 0
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master && [lsearch -exact $changed $inst] < 0} {
+    incr swaps
+  }
+}
+puts "threshold swaps: $swaps, new or resized cells: [llength $changed]"
+
+# PLACEMENT
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# REROUTE
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  remove_wires $net
+}
+puts "nets routed again: [llength $touched]"
+global_route -end_incremental
+
+# FILL AND DECAP
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+# On a routed database the router can stop with DRT-1231 on a pin of a net that no edit
+# touched. That net loses its wires as well, and the route is run again.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  incr attempts
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempts > 2} {
+    utl::error FLW 6 "detailed route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    remove_wires $net
+    puts "wires removed from [$net getName] for $pin"
+  }
+}
+set drc [open $reports/5_eco_drc.rpt]
+set violations [regexp -all {violation type} [read $drc]]
+close $drc
+check_antennas -report_file $reports/5_eco_antenna.rpt
+check_supplies
+write_db $::env(OUTPUT)
+
+# EXTRACTED TIMING AFTER
+set spef [file rootname $::env(OUTPUT)].spef
+source flow/extract.tcl
+read_corners $spef
+report_corners eco
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_electrical.rpt
+report_design_area
+puts [format "eco slack SS setup %.2f -> %.2f ps, FF hold %.2f -> %.2f ps, %d swaps, %d new or resized cells, %d routing violations" \
+  $setup_before [worst slow max] $hold_before [worst fast min] $swaps [llength $changed] $violations]
+if {$violations} {
+  utl::error FLW 5 "$violations routing violations left after the ECO, see $reports/5_eco_drc.rpt"
+}
