@@ -277,7 +277,7 @@ if {$::env(STEP) eq "tree"} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   global_connect
-  detailed_placement
+  detailed_placement -max_displacement $::env(TREE_DISPLACEMENT)
   estimate_parasitics -placement
   report_corners repaired
 } else {
@@ -307,7 +307,9 @@ if {$::env(STEP) eq "tree"} {
 }
 
 # LEGALIZATION
-detailed_placement
+# Repair buffers can fill the 6 um pin channel beside the estimate store, where the
+# legalizer's default reach (500 sites, 100 rows) left 17 cells with no site.
+detailed_placement -max_displacement $::env(TREE_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
 check_supplies
