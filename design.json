@@ -71,10 +71,8 @@
       "+test=workload",
       "+test=sizes",
       "+test=dmrs",
-      "+test=reg",
       "+test=elens",
       "+test=cases",
-      "+test=overwrite",
       "+test=config",
       "+test=backpressure",
       "+test=resets",

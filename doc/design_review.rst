@@ -69,7 +69,7 @@ First review
      - low
      - The kit's memory models OR writes, and two types have no usable model.
      - Plain-overwrite models of our own for all four memory types.
-     - bench ``overwrite`` (a second subframe, survivor banks reused across jobs)
+     - bench ``elens`` (a second subframe, survivor banks reused across jobs)
    * - DR-10
      - low
      - ``scan_en`` untimed in every mode.
@@ -217,7 +217,7 @@ Several cases were worked through and hold:
      - Open. No test exists. It needs a bench assertion for each memory that its output is sampled only in the cycle after an access.
    * - CG-2
      - medium
-     - A gate enable stuck at 1 restores the free-running clock and gives identical results, so a mutant or fault of that kind passes the bench and ``gatesim``. With the enable of every SRAM gate tied to 1, bench ``workload``, ``elens``, ``overwrite`` and ``resets`` still pass. Only the sign-off ``power`` and ``ir`` figures would move.
+     - A gate enable stuck at 1 restores the free-running clock and gives identical results, so a mutant or fault of that kind passes the bench and ``gatesim``. With the enable of every SRAM gate tied to 1, bench ``workload``, ``elens`` (then also holding the second-subframe sequence) and ``resets`` still pass. Only the sign-off ``power`` and ``ir`` figures would move.
      - The memory models used by the bench and ``gatesim`` stop the simulation on a clock edge with the enable low.
      - Every bench run. Fault ``cg2_tone_bank_clock_free`` (tone bank gate enable tied high) stops ``workload`` at its first clock edge.
    * - CG-3

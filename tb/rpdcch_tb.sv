@@ -2321,11 +2321,9 @@ module rpdcch_tb;
       "workload":     run_workload('{"workload"}, 0);
       "sizes":        run_workload('{"sizes"}, 0);
       "dmrs":         run_workload('{"dmrs"}, ESTIMATE_LAG);
-      "reg":          run_cases('{"reg", "reg_start1", "reg_start2", "reg_small"}, OVERLAPPED, 0);
-      "elens":        run_cases('{"elens", "short"}, OVERLAPPED, 0);
+      "elens":        run_cases('{"elens", "short", "sizes", "short", "sizes"}, OVERLAPPED, 0);
       "cases":        run_cases('{"rnti1", "rnti4", "lowgain", "fullscale", "edge_crs", "edge_dmrs", "edge_weak",
-                                  "ties", "erasure"}, OVERLAPPED, 0);
-      "overwrite":    run_cases('{"sizes", "short", "sizes"}, OVERLAPPED, 0);
+                                  "ties", "erasure", "reg", "reg_start1", "reg_start2", "reg_small"}, OVERLAPPED, 0);
       "config":       run_config();
       "backpressure": run_backpressure();
       "resets":       run_resets();
