@@ -726,9 +726,17 @@ utilization is a die of 237.168 x 159.840 um (37,909 um2, 1.484:1, long side
 east-west) with a core of 232.848 x 155.520 um. A later RTL change needs a
 reason from a run report, a review finding or a failing test.
 
-One change has been made since. R12's static drop at the soft buffers (107 mV)
-came from SRAM clock power charged on every edge, so each SRAM clock is now
-gated by its access enable (see Power grid). With it the synthesized netlist
-has 75,081 cells of 9,983 um2 at the floorplan and the nine macros 8,783 um2,
-which fill 51.8% of the core, and the outline is unchanged. The half-rate
-combiner was measured and not taken (R13), so ``MULTIPLIERS`` is 8.
+Two changes have been made since, both for reasons from R12 and R14:
+
+* R12's static drop at the soft buffers (107 mV) came from SRAM clock power
+  charged on every edge, so each SRAM clock is now gated by its access enable
+  (see Power grid).
+* The working set's shift fields fanned out to all 24 operand rounders of the
+  combiner, and their buffer tree took 170 ps of the worst path at global route
+  in R14. Each group of rounders now has its own copy of the fields, loaded
+  every cycle, since the working set only changes between searches.
+
+With them the synthesized netlist has 74,887 cells of 9,970 um2 at the
+floorplan and the nine macros 8,783 um2, which fill 51.8% of the core, and the
+outline is unchanged. The half-rate combiner was measured and not taken
+(R13), so ``MULTIPLIERS`` is 8.

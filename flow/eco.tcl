@@ -85,7 +85,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_size_down
 report_corners swapped
-if {[worst slow max] >= 0 && [worst fast min] >= 0} {
+if {[worst slow max] >= 0 && ([worst fast min] >= 0 || !$::env(ECO_HOLD_CELLS))} {
   write_db $::env(OUTPUT)
   puts [format "eco slack SS setup %.2f -> %.2f ps, FF hold %.2f -> %.2f ps, threshold swaps only, no routing changed" \
     $setup_before [worst slow max] $hold_before [worst fast min]]
