@@ -19,7 +19,8 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route_extract.inputs $(LIBS) $(FAST_LIBS)
 	STEP=extract INPUT=$(BUILD)/5_route.odb SDC=constraints/func.sdc SPEF=$@ THREADS=$(THREADS) \
 	  $(OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/eco.tcl
 
-$(eval $(call inputs,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/common.sdc flow/eco.tcl flow/extract.tcl $(BACKEND_LOAD),SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION FILL_CELLS))
+$(eval $(call inputs,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/common.sdc flow/eco.tcl flow/eco_swaps.py flow/extract.tcl $(BACKEND_LOAD),SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION FILL_CELLS))
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs $(LIBS) $(FAST_LIBS)
 	STEP=repair INPUT=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef SDC=constraints/func.sdc OUTPUT=$@ THREADS=$(THREADS) \
-	  $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+	  SWAPS=$(BUILD)/5_3_eco.swaps $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+	INPUT=$(BUILD)/5_route.odb SWAPS=$(BUILD)/5_3_eco.swaps OUTPUT=$@ $(ODB_PYTHON) flow/eco_swaps.py

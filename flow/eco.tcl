@@ -70,10 +70,30 @@ set hold_before [worst fast min]
 report_checks -path_delay max -scene slow -fields {slew cap fanout} -digits 2 > $reports/5_eco_setup_before.rpt
 report_checks -path_delay min -scene fast -fields {slew cap fanout} -digits 2 > $reports/5_eco_hold_before.rpt
 
+# The swaps are applied to the routed database in a plain database session (flow/eco_swaps.py),
+# because with the global router loaded a swap left 13 nets of R14 open.
+proc write_swaps {masters lines} {
+  set file [open $::env(SWAPS) w]
+  foreach line $lines {
+    puts $file $line
+  }
+  dict for {name master} $masters {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      puts $file "$name [[$inst getMaster] getName]"
+    }
+  }
+  close $file
+}
+
 # A clean route is passed on unchanged.
+set routed_masters {}
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
 if {$setup_before >= 0 && $hold_before >= 0} {
   puts [format "eco slack SS setup %.2f ps, FF hold %.2f ps, nothing to repair" $setup_before $hold_before]
-  write_db $::env(OUTPUT)
+  write_swaps $routed_masters {}
   exit
 }
 
@@ -86,7 +106,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_
   -skip_gate_cloning -skip_buffering -skip_size_down
 report_corners swapped
 if {[worst slow max] >= 0 && ([worst fast min] >= 0 || !$::env(ECO_HOLD_CELLS))} {
-  write_db $::env(OUTPUT)
+  write_swaps $routed_masters {}
   puts [format "eco slack SS setup %.2f -> %.2f ps, FF hold %.2f -> %.2f ps, threshold swaps only, no routing changed" \
     $setup_before [worst slow max] $hold_before [worst fast min]]
   exit
@@ -206,6 +226,7 @@ close $drc
 check_antennas -report_file $reports/5_eco_antenna.rpt
 check_supplies
 write_db $::env(OUTPUT)
+write_swaps {} routed
 
 # EXTRACTED TIMING AFTER
 set spef [file rootname $::env(OUTPUT)].spef
