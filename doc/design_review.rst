@@ -179,7 +179,7 @@ soft buffer), with the test enable tied low. The tree step hangs each gate's
 clock pin on the net above the nearest register leaf, and every gate is now
 ICGx2. We reviewed the RTL change, the tree step and the memory models against
 the plan, in the same way as the plan itself. Every bench run passes on the
-RTL with the gates. No routed run has them yet.
+RTL with the gates, and R14 is the first routed run with them.
 
 Several cases were worked through and hold:
 
@@ -224,17 +224,17 @@ Several cases were worked through and hold:
      - medium
      - The tree step connects the gate's clock pin to the net above the chosen leaf buffer but leaves the gate where global placement put it, by its macro. The leaf is chosen by its distance from the SRAM clock pin, and the logged "clocked beside" distance is that one. The trunk therefore gets a branch of about that length, although its slew at the leaf buffers is what the useful-skew step limits to 45 ps at SS. The plain buffer that the gate replaces was placed half way to the macro. SRAM clock arrival against the leaf's registers, and with it the SRAM input hold and the read paths out of ``rd_out``, is not known.
      - Place each SRAM gate beside its leaf buffer, or half way as the buffer was, and log its arrival against the leaf.
-     - Open until a tree-step run reports the slew at every SRAM gate's clock pin, the trunk slew at its leaf buffers and the SRAM clock arrival against the leaf, and a routed run gives setup, hold and SRAM input hold cells at SS and FF.
+     - Open. R14: the SRAM clocks arrive 11 to 55 ps after the mean register clock at FF (own check ``port-clock``), clock slew passes, and 4 endpoints miss hold at FF, among them tone bank ``wd_in`` pins (-6.8 ps at worst).
    * - CG-4
      - medium
      - The M7 pitch alone left 48 mV on VDD at the soft buffers against 21 mV, so the gates must remove more than half of what remains, and no run shows it. Of a soft buffer's 7.2 mW, 6.05 mW is clock (1.345 pJ on each of two edges of two clocks at 1.125 GHz). At the stated 38% and 10% enables that becomes 1.45 mW, and the buffer draws about 2.6 mW. If the drop scaled with the buffers' current alone it would be about 17 mV, with 4 mV of margin. The share of the neighbouring logic and straps is not known.
      - No change. The figure must come from a routed run, with the workload's activity on the gated clock pins.
-     - Open until a routed run with sign-off ``power`` and ``ir`` is recorded, with a before-and-after table against R12.
+     - R14: ``ir`` passes at 2.78% (VDD) and 2.18% (VSS), against 15.3% and 8.5% in R12 (table in R14).
    * - CG-5
      - low
      - The enable path ends at the gate's latch, timed against the net above the leaf, one leaf buffer earlier than the registers. The longest enable, ``rd_stall`` into the estimate store and the tone banks, also fans out to the gather and the combiner.
      - No change.
-     - Sign-off ``slack`` (gating checks) in mode ``func`` at SS on the routed run. Not run yet.
+     - R14: sign-off ``slack`` meets setup, gating checks included, at SS, TT and FF.
    * - CG-6
      - low
      - The two ports of a soft buffer now have clocks from two gates, which can hang on different leaves. A word is read two cycles after its write at the earliest, because ``wo_start`` sets ``job_pending`` a cycle before ``job_load`` can start ``rd_on``, and ``vit_free`` holds the next write-out until the reads end. A read and a write therefore never meet on one word, so skew between the two clocks of a fraction of a cycle does no harm. The plan does not state this separation.
@@ -244,9 +244,9 @@ Several cases were worked through and hold:
      - low
      - The plan's Clocks section says that every gate has its test enable on ``scan_en`` and the synchronized reset in its enable, and the Scan section that every clock-gate test pin is timed in mode ``shift``. The SRAM gates have neither, and their test pins are tied low.
      - The Clocks and Scan sections list the SRAM gates with their enables and the tied test enable, with the reason (no chain passes through a macro, and a macro has no reset).
-     - Sign-off ``structure`` and ``crossings`` on the next full run.
+     - R14: sign-off ``structure`` and ``crossings`` pass.
    * - CG-8
      - low
      - The wrapper still instantiates ICGx1, and the tree step swaps every gate to ICGx2. The synthesized netlist and the final one therefore differ in every gate's master, and the plan's reason for ICGx2 (slew at the field registers) does not apply to a gate that drives one macro pin.
      - No change. The copied gates already differed in R12, and ``equiv`` and ``rtl`` passed there.
-     - Sign-off ``equiv``, ``rtl``, ``structure``, ``crossings`` and ``gatesim`` on the next full run.
+     - R14: sign-off ``equiv``, ``rtl``, ``structure``, ``crossings`` and ``gatesim`` pass.

@@ -44,7 +44,9 @@ Power and floorplan
 * The block's supply pins are its M7 straps. The chip's M8 straps must cross
   them, and M8 and M9 above the block carry the chip's power only.
 * Memory power for the drop analysis is 4 mW per 256 x 128 bank, 6 mW for the
-  64 x 256 store, 3 mW per 256 x 64 bank and 1 mW per 32 x 46 buffer.
+  64 x 256 store, 3 mW per 256 x 64 bank and 1 mW per 32 x 46 buffer, on top
+  of what the macros' views charge. Every SRAM clock is gated by its access
+  enable inside the block.
 * The block's own drop is judged with the chip's M8 straps every 40 um, VDD
   and VSS alternating 20 um apart. A sparser chip grid needs the drop run
   again with its crossings as sources.
@@ -63,8 +65,8 @@ Hand-off views
 into ``build/rpdcch/views``. ``make handoff`` copies the abstract and both
 timing models into ``views/``, where they are committed, and sign-off checks
 that the committed copies equal the ones just built (Liberty within 1% or
-0.5 ps). The views in ``views/`` come from R12, the routed run of the flow at
-commit ``47f30bc``.
+0.5 ps). The views in ``views/`` come from R14, the routed run of the flow at
+commit ``7a2a44d``.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +100,8 @@ commit ``47f30bc``.
 
 The abstract is 237.168 x 159.840 um. Its 964 signal pins lie on the edges
 given in the specification (524 west, 322 east, 85 north, 33 south). ``VDD``
-and ``VSS`` are eleven M7 straps each, and M1 to M7 are obstructed over the
-whole block.
+and ``VSS`` are 44 M7 straps each (5.4 um pitch), and M1 to M7 are obstructed
+over the whole block.
 
 The written SDC has every port budget against a named register clock pin, the
 one nearest the mean clock arrival of this layout. It must be written again
@@ -122,8 +124,8 @@ FF). The chip brings its own drivers and loads.
 
 Note that the models carry no OCV derate and no clock uncertainty. Setup and
 hold are scalars, taken with an ideal edge at the port. Clock-to-output is a
-table over the load on the port. ``clk`` has a clock-tree path of 180 to
-313 ps at SS and 116 to 208 ps at FF, which the chip's clock tree balancing
+table over the load on the port. ``clk`` has a clock-tree path of 171 to
+326 ps at SS and 111 to 222 ps at FF, which the chip's clock tree balancing
 should use. The models are of mode ``func``. Scan shift is handed over as its
 SDC only.
 
@@ -133,32 +135,32 @@ Two runs gave byte-identical models, with 2 and with 4 threads.
 session, with the same constraints and the 10 fF load, and sets the figures
 beside those of the models. Setup and hold are taken back to the port as
 checks against the ``clk`` pin, the worst over every bit and both edges. From
-R12:
+R14:
 
 ======  ===============  ===============  =======  ======  ===========  ==========
 corner  port             figure           Liberty  routed  routed, OCV  difference
 ======  ===============  ===============  =======  ======  ===========  ==========
-SS      ``tone_data``    setup            11.7     11.7    32.9         -21.2
-SS      ``tone_data``    hold             128.0    128.0   144.0        -16.0
-SS      ``est_data``     setup            -50.7    -50.7   -32.0        -18.7
-SS      ``est_data``     hold             121.7    121.8   139.0        -17.3
-SS      ``slot_valid``   setup            2.7      2.7     23.4         -20.7
-SS      ``slot_valid``   hold             68.7     68.7    87.6         -18.9
-SS      ``res_data``     clock to output  375.5    375.5   394.3        -18.8
-SS      ``pt_out_data``  clock to output  393.2    393.2   412.9        -19.6
-FF      ``tone_data``    setup            -34.1    -34.1   -21.5        -12.6
-FF      ``tone_data``    hold             104.5    104.5   115.4        -10.9
-FF      ``est_data``     setup            -67.1    -67.1   -55.8        -11.3
-FF      ``est_data``     hold             103.2    103.2   114.8        -11.6
-FF      ``slot_valid``   setup            -39.6    -39.6   -27.3        -12.3
-FF      ``slot_valid``   hold             67.8     67.8    79.8         -12.0
-FF      ``res_data``     clock to output  234.8    234.7   246.5        -11.7
-FF      ``pt_out_data``  clock to output  246.1    246.1   258.4        -12.3
+SS      ``tone_data``    setup            68.7     68.7    95.5         -26.9
+SS      ``tone_data``    hold             71.2     71.2    90.1         -18.8
+SS      ``est_data``     setup            212.9    212.9   247.4        -34.5
+SS      ``est_data``     hold             87.7     87.7    108.9        -21.2
+SS      ``slot_valid``   setup            3.9      3.9     24.4         -20.5
+SS      ``slot_valid``   hold             68.9     68.9    87.7         -18.8
+SS      ``res_data``     clock to output  385.0    385.0   404.2        -19.2
+SS      ``pt_out_data``  clock to output  406.2    406.2   426.5        -20.3
+FF      ``tone_data``    setup            -20.4    -20.4   -4.2         -16.1
+FF      ``tone_data``    hold             71.4     71.4    86.6         -15.2
+FF      ``est_data``     setup            57.8     57.9    78.3         -20.5
+FF      ``est_data``     hold             93.4     93.4    107.8        -14.4
+FF      ``slot_valid``   setup            -37.8    -37.8   -25.6        -12.2
+FF      ``slot_valid``   hold             66.6     66.6    78.5         -11.9
+FF      ``res_data``     clock to output  247.0    247.0   259.4        -12.3
+FF      ``pt_out_data``  clock to output  251.5    251.4   264.0        -12.6
 ======  ===============  ===============  =======  ======  ===========  ==========
 
 All figures are in ps. "routed" is the block without derates and "routed,
 OCV" with the 5% derates of sign-off (10% on the SRAMs). Without derates the
-models equal the routed block within 0.1 ps. With them the block needs 11 to
-21 ps more than its models state, so the chip must apply its own OCV derate to
+models equal the routed block within 0.1 ps. With them the block needs 12 to
+35 ps more than its models state, so the chip must apply its own OCV derate to
 the block's arcs or keep that much margin at these ports. The SRAMs have a
 typical view only, so every arc through an SRAM is an estimate.

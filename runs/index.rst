@@ -78,3 +78,13 @@ cells plus macros.
      - n/a
      - n/a
      - ``r13_multipliers.rst``
+   * - R14
+     - 7a2a44d
+     - final, routed ECO, full sign-off
+     - +7.0
+     - 0
+     - -6.8 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 21,013
+     - ``r14_closure.rst``
