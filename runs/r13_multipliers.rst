@@ -19,8 +19,9 @@ The read side is paced by a hold that the combiner adds to the stores' read
 stall, so the stores treat it like a bank busy with a write and every stream
 hold stays bounded (the ``overrun`` run's longest hold is 106 cycles at 4).
 
-The change is kept as ``r13_half_rate_combiner.patch`` beside this record.
-With it applied, ``make sim MULTIPLIERS=4 TEST=name`` builds the bench at 4.
+The change is kept as ``r13_half_rate_combiner.patch`` beside this record. It
+applies to commit ``5fc412f``, on which it was measured. With it applied,
+``make sim MULTIPLIERS=4 TEST=name`` builds the bench at 4.
 Checks made on it:
 
 * every bench run except ``reg_worst`` passes at 4 and at 8,
