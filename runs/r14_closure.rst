@@ -234,8 +234,9 @@ again with this grid's feed points (below). The ``faults`` check planted all 20 
 The drop was judged with the chip's M8 crossing every M7 strap (172 feed points
 a rail, from ``scripts/power_sources.py`` on this database). The full run read
 the feed points written for R12's grid (44 a rail, every fourth strap) and gave
-3.83% and 3.34%. The ``ir`` check was run again with the points of this grid,
-and ``runs/signoff.csv`` holds its figures.
+3.83% and 3.34%. The ``ir`` check was run again on its own with the points
+of this grid and passed. ``runs/signoff.csv`` is from the full run and holds
+no drop figure.
 
 Own checks on the final database: ``four-state``, ``scan-shift`` (16 chains),
 ``review-paths``, ``vt-mix`` (SLVT 2.6%) and ``outline`` (51.8%, 1.484:1)
