@@ -12,12 +12,21 @@ SETUP_MARGIN = 5
 HOLD_MARGIN = 10
 HOLD_BUFFER_PERCENT = 8
 TREE_DISPLACEMENT = 1500 300
+CTS_PLACEMENT = -no_obstruction_aware
+# Shift hold is repaired on placement estimates only. In R14 a scan input lost 26 ps from
+# there to the routed clock (-16.0 ps at SS); the shift period leaves all the setup room.
+SHIFT_HOLD_MARGIN = 30
 
 # ROUTING
 ROUTING_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.3 M7 0.3
 SKEW_INPUT_SLACK = 150
 SKEW_PARENT_SLEW = 55
 MACRO_HOLD_MARGIN = 20
+# Routed estimates undercut the final slew: 320.2 ps at global route became 358 ps routed on
+# the same pin in R14, so data nets are repaired to 15% under the limit.
+SLEW_MARGIN = 15
+# R14's repair left 10.0 ps at FF, the full reroute 0.9 ps, detailed routing -6.8 ps.
+ROUTE_HOLD_MARGIN = 20
 MACRO_HOLD_CELL = HB2xp67_ASAP7_75t_L
 ANTENNA_ITERATIONS = 3
 ROUTE_END_ITERATION = 64
@@ -40,7 +49,7 @@ fast_libs = $(addprefix $(BUILD)/lib/,$(notdir $(patsubst %.gz,%,$(foreach group
 FAST_LIBS := $(foreach vt,$(REPAIR_VT),$(call fast_libs,$(vt)))
 
 export FAST_LIBS GATE_FANOUT GATE_CELL GATE_TREE_SINKS CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT TREE_DISPLACEMENT
+export SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT TREE_DISPLACEMENT CTS_PLACEMENT SHIFT_HOLD_MARGIN SLEW_MARGIN ROUTE_HOLD_MARGIN
 export ROUTING_ADJUSTMENTS SKEW_INPUT_SLACK SKEW_PARENT_SLEW MACRO_HOLD_MARGIN MACRO_HOLD_CELL ANTENNA_ITERATIONS ROUTE_END_ITERATION FILL_CELLS
 
 BACKEND_LOAD := flow/checks.tcl
@@ -53,17 +62,17 @@ final: $(BUILD)/6_final.gds $(PICTURE) $(SOUTH_ROW_PICTURE)
 views: $(foreach view,slow.lib fast.lib lef func.sdc shift.sdc gds v spef,$(VIEWS)/$(TOP).$(view))
 
 # CLOCK TREE
-$(eval $(call inputs,4_1_tree,$(BUILD)/3_place.odb constraints/func.sdc constraints/common.sdc flow/cts.tcl $(BACKEND_LOAD),REPAIR_VT DONT_USE GATE_FANOUT GATE_CELL GATE_TREE_SINKS CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT TREE_DISPLACEMENT))
+$(eval $(call inputs,4_1_tree,$(BUILD)/3_place.odb constraints/func.sdc constraints/common.sdc flow/cts.tcl $(BACKEND_LOAD),REPAIR_VT DONT_USE GATE_FANOUT GATE_CELL GATE_TREE_SINKS CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT TREE_DISPLACEMENT CTS_PLACEMENT))
 $(BUILD)/4_1_tree.odb: $(BUILD)/4_1_tree.inputs $(LIBS) $(FAST_LIBS)
 	STEP=tree INPUT=$(BUILD)/3_place.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/4_1_tree.log flow/cts.tcl
 
 # Scan shifting is timed in a session of its own, because a mode's constraints cannot be unloaded.
-$(eval $(call inputs,4_cts,$(BUILD)/4_1_tree.odb constraints/shift.sdc constraints/common.sdc flow/cts.tcl $(BACKEND_LOAD),REPAIR_VT DONT_USE CLOCK_WIRE_LAYER HOLD_MARGIN HOLD_BUFFER_PERCENT TREE_DISPLACEMENT))
+$(eval $(call inputs,4_cts,$(BUILD)/4_1_tree.odb constraints/shift.sdc constraints/common.sdc flow/cts.tcl $(BACKEND_LOAD),REPAIR_VT DONT_USE CLOCK_WIRE_LAYER SHIFT_HOLD_MARGIN HOLD_BUFFER_PERCENT TREE_DISPLACEMENT))
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs $(LIBS) $(FAST_LIBS)
 	STEP=shift INPUT=$(BUILD)/4_1_tree.odb SDC=constraints/shift.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/4_2_shift_hold.log flow/cts.tcl
 
 # ROUTING
-$(eval $(call inputs,5_1_global,$(BUILD)/4_cts.odb constraints/func.sdc constraints/common.sdc flow/route.tcl $(BACKEND_LOAD),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS SKEW_INPUT_SLACK SKEW_PARENT_SLEW MACRO_HOLD_MARGIN MACRO_HOLD_CELL SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ANTENNA_ITERATIONS FILL_CELLS))
+$(eval $(call inputs,5_1_global,$(BUILD)/4_cts.odb constraints/func.sdc constraints/common.sdc flow/route.tcl $(BACKEND_LOAD),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS SKEW_INPUT_SLACK SKEW_PARENT_SLEW MACRO_HOLD_MARGIN MACRO_HOLD_CELL SETUP_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN HOLD_BUFFER_PERCENT ANTENNA_ITERATIONS FILL_CELLS))
 $(BUILD)/5_1_global.odb: $(BUILD)/5_1_global.inputs $(LIBS) $(FAST_LIBS)
 	STEP=global INPUT=$(BUILD)/4_cts.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/5_1_global.log flow/route.tcl
 

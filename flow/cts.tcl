@@ -183,10 +183,14 @@ if {$::env(STEP) eq "tree"} {
       }
     }
   }
+  # The builder is not kept off the macros. Kept off them, it put the buffer above the leaves
+  # west of the estimate store 47 um south of them, on its branch back towards the root, and
+  # those leaves came 55 ps after the mean (R14). Placed over a macro, a buffer is legalized to
+  # the nearest free site, at most 13 um away.
   clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets \
-    -clk_nets [lmap net $clock_nets {$net getName}]
+    -clk_nets [lmap net $clock_nets {$net getName}] {*}$::env(CTS_PLACEMENT)
 
   # SRAM CLOCK LEAVES
   set sram_buffers 0
@@ -256,6 +260,10 @@ if {$::env(STEP) eq "tree"} {
   }
   repair_clock_nets
 
+  # The tree is legalized before its timing is read, so that the repairs below see the
+  # buffers where they will stand.
+  detailed_placement
+
   # CONSTRAINTS AFTER THE TREE
   # Port budgets count from the mean arrival of the built tree, so the mode is read again.
   set ::clock_tree_built 1
@@ -301,7 +309,7 @@ if {$::env(STEP) eq "tree"} {
   estimate_parasitics -placement
   report_corners shift
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   global_connect
   report_corners shift_repaired
 }

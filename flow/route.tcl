@@ -55,7 +55,7 @@ if {$::env(STEP) eq "global"} {
   # mode's case analysis, which repair_design skips, so the case is lifted while it is repaired.
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin $::env(SLEW_MARGIN)
   set_case_analysis 0 [get_ports scan_en]
 
   # USEFUL SKEW
@@ -104,7 +104,7 @@ if {$::env(STEP) eq "global"} {
   puts "registers clocked earlier: [llength $moved]"
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
   # SRAM INPUT HOLD
   # The SRAMs have a typical view only, which understates their 50 ps hold requirement at SS
