@@ -13,9 +13,9 @@ HOLD_MARGIN = 10
 HOLD_BUFFER_PERCENT = 8
 TREE_DISPLACEMENT = 1500 300
 CTS_PLACEMENT = -no_obstruction_aware
-# Shift hold is repaired on placement estimates only. In R14 a scan input lost 26 ps from
-# there to the routed clock (-16.0 ps at SS); the shift period leaves all the setup room.
-SHIFT_HOLD_MARGIN = 30
+# Shift hold is repaired on placement estimates only, and a scan input lost 26 ps from there
+# to the routed clock in R14. The margin on every chain hop took 6,674 hold cells at 30 ps.
+SCAN_PORT_HOLD_MARGIN = 30
 
 # ROUTING
 ROUTING_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.3 M7 0.3
@@ -49,7 +49,7 @@ fast_libs = $(addprefix $(BUILD)/lib/,$(notdir $(patsubst %.gz,%,$(foreach group
 FAST_LIBS := $(foreach vt,$(REPAIR_VT),$(call fast_libs,$(vt)))
 
 export FAST_LIBS GATE_FANOUT GATE_CELL GATE_TREE_SINKS CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT TREE_DISPLACEMENT CTS_PLACEMENT SHIFT_HOLD_MARGIN SLEW_MARGIN ROUTE_HOLD_MARGIN
+export SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT TREE_DISPLACEMENT CTS_PLACEMENT SCAN_PORT_HOLD_MARGIN SLEW_MARGIN ROUTE_HOLD_MARGIN
 export ROUTING_ADJUSTMENTS SKEW_INPUT_SLACK SKEW_PARENT_SLEW MACRO_HOLD_MARGIN MACRO_HOLD_CELL ANTENNA_ITERATIONS ROUTE_END_ITERATION FILL_CELLS
 
 BACKEND_LOAD := flow/checks.tcl
@@ -67,7 +67,7 @@ $(BUILD)/4_1_tree.odb: $(BUILD)/4_1_tree.inputs $(LIBS) $(FAST_LIBS)
 	STEP=tree INPUT=$(BUILD)/3_place.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/4_1_tree.log flow/cts.tcl
 
 # Scan shifting is timed in a session of its own, because a mode's constraints cannot be unloaded.
-$(eval $(call inputs,4_cts,$(BUILD)/4_1_tree.odb constraints/shift.sdc constraints/common.sdc flow/cts.tcl $(BACKEND_LOAD),REPAIR_VT DONT_USE CLOCK_WIRE_LAYER SHIFT_HOLD_MARGIN HOLD_BUFFER_PERCENT TREE_DISPLACEMENT))
+$(eval $(call inputs,4_cts,$(BUILD)/4_1_tree.odb constraints/shift.sdc constraints/common.sdc flow/cts.tcl $(BACKEND_LOAD),REPAIR_VT DONT_USE CLOCK_WIRE_LAYER HOLD_MARGIN SCAN_PORT_HOLD_MARGIN MACRO_HOLD_CELL HOLD_BUFFER_PERCENT TREE_DISPLACEMENT))
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs $(LIBS) $(FAST_LIBS)
 	STEP=shift INPUT=$(BUILD)/4_1_tree.odb SDC=constraints/shift.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/4_2_shift_hold.log flow/cts.tcl
 

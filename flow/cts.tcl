@@ -309,7 +309,27 @@ if {$::env(STEP) eq "tree"} {
   estimate_parasitics -placement
   report_corners shift
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+  # SCAN INPUT PORTS
+  # A scan input is timed against the mean arrival of the built tree, but the first register of
+  # a chain can sit behind a clock gate, whose branch routing moved 26 ps from its placement
+  # estimate (scan_in[4], -16.0 ps at SS in R14). Those few paths keep a larger margin.
+  set port_holds 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set endpoints {}
+    foreach path [find_timing_paths -from [get_ports {scan_in[*]}] -path_delay min -group_path_count 100 \
+                    -endpoint_path_count 1 -slack_max $::env(SCAN_PORT_HOLD_MARGIN)] {
+      lappend endpoints [get_property $path endpoint]
+    }
+    foreach pin $endpoints {
+      insert_buffer -buffer_cell $::env(MACRO_HOLD_CELL) -load_pins $pin \
+        -buffer_name scan_port_hold_$port_holds -net_name scan_port_hold_net_$port_holds
+      incr port_holds
+    }
+    estimate_parasitics -placement
+  }
+  puts "scan input hold cells: $port_holds"
   global_connect
   report_corners shift_repaired
 }
