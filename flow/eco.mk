@@ -1,14 +1,16 @@
 # ROUTED ECO
-# One hold cell for each endpoint under the margin at FF. The margin is small, because
-# each cell costs an incremental detailed route.
-ECO_HOLD_MARGIN = 2
-# Hold cells cost an incremental detailed route of the whole die (about 55 minutes and
-# 31 GB on R12), so they are inserted only when this is 1.
-ECO_HOLD_CELLS = 0
-ECO_HOLD_CELL = HB1xp67_ASAP7_75t_L
+# A hold cell goes before every endpoint under the margin at FF, together with the other
+# loads of its net within the sibling margin that have the setup room for it.
+ECO_HOLD_MARGIN = 5
+ECO_HOLD_SIBLING_MARGIN = 10
+ECO_HOLD_SETUP_ROOM = 60
+# Hold cells cost an incremental detailed route of the whole die (38 minutes and 31 GB on
+# R14's database at 6 threads), so they are inserted only when hold is missed.
+ECO_HOLD_CELLS = 1
+ECO_HOLD_CELL = HB2xp67_ASAP7_75t_L
 ECO_ROUTE_END_ITERATION = 20
 
-export ECO_HOLD_MARGIN ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION
+export ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION
 
 .PHONY: eco
 
@@ -19,7 +21,7 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route_extract.inputs $(LIBS) $(FAST_LIBS)
 	STEP=extract INPUT=$(BUILD)/5_route.odb SDC=constraints/func.sdc SPEF=$@ THREADS=$(THREADS) \
 	  $(OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/eco.tcl
 
-$(eval $(call inputs,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/common.sdc flow/eco.tcl flow/eco_swaps.py flow/extract.tcl $(BACKEND_LOAD),SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION FILL_CELLS))
+$(eval $(call inputs,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/common.sdc flow/eco.tcl flow/eco_swaps.py flow/extract.tcl $(BACKEND_LOAD),SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION FILL_CELLS))
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs $(LIBS) $(FAST_LIBS)
 	STEP=repair INPUT=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef SDC=constraints/func.sdc OUTPUT=$@ THREADS=$(THREADS) \
 	  SWAPS=$(BUILD)/5_3_eco.swaps $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl

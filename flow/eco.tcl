@@ -131,10 +131,33 @@ set endpoints {}
 foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 200 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
   lappend endpoints [get_property $path endpoint]
 }
-set holds 0
+
+# One cell takes every load of a net that is near the margin. A cell on one load alone leaves
+# the others faster: on R14 a cell on one tone bank's wd_in[116] moved the hold miss to the
+# other three banks on the same net, and the route ended 1.7 ps worse.
+set groups {}
 foreach pin $endpoints {
-  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name eco_hold_$holds -net_name eco_hold_net_$holds
-  puts "hold cell eco_hold_$holds on [get_full_name $pin]"
+  set net [get_nets -of_objects $pin]
+  if {[dict exists $groups [get_full_name $net]]} {
+    continue
+  }
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set hold [get_property $load slack_min]
+    set setup [get_property $load slack_max]
+    if {[string is double -strict $hold] && $hold < $::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_SIBLING_MARGIN)
+        && [string is double -strict $setup] && $setup > $::env(ECO_HOLD_SETUP_ROOM)} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads]} {
+    dict set groups [get_full_name $net] $loads
+  }
+}
+set holds 0
+dict for {net loads} $groups {
+  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $loads -buffer_name eco_hold_$holds -net_name eco_hold_net_$holds
+  puts "hold cell eco_hold_$holds on $net before [join [lmap load $loads {get_full_name $load}] {, }]"
   incr holds
 }
 puts "hold cells inserted: $holds"
