@@ -23,6 +23,9 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route_extract.inputs $(LIBS) $(FAST_LIBS)
 
 $(eval $(call inputs,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/common.sdc flow/eco.tcl flow/eco_swaps.py flow/extract.tcl $(BACKEND_LOAD),SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION FILL_CELLS))
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs $(LIBS) $(FAST_LIBS)
-	STEP=repair INPUT=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef SDC=constraints/func.sdc OUTPUT=$@ THREADS=$(THREADS) \
+	STEP=repair INPUT=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef SDC=constraints/func.sdc THREADS=$(THREADS) \
 	  SWAPS=$(BUILD)/5_3_eco.swaps $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
-	INPUT=$(BUILD)/5_route.odb SWAPS=$(BUILD)/5_3_eco.swaps OUTPUT=$@ $(ODB_PYTHON) flow/eco_swaps.py
+	STEP=hold INPUT=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef SDC=constraints/func.sdc OUTPUT=$(BUILD)/5_3_hold.odb \
+	  THREADS=$(THREADS) $(OPENROAD) -log $(LOGS)/5_3_eco_hold.log flow/eco.tcl
+	INPUT=$$(if [ -f $(BUILD)/5_3_hold.odb ]; then echo $(BUILD)/5_3_hold.odb; else echo $(BUILD)/5_route.odb; fi) \
+	  SWAPS=$(BUILD)/5_3_eco.swaps OUTPUT=$@ $(ODB_PYTHON) flow/eco_swaps.py

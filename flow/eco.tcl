@@ -62,6 +62,10 @@ proc remove_wires {net} {
   }
 }
 
+if {$::env(STEP) eq "hold"} {
+  file delete -force $::env(OUTPUT)
+}
+
 # EXTRACTED TIMING BEFORE
 read_corners $::env(SPEF)
 report_corners routed
@@ -70,59 +74,56 @@ set hold_before [worst fast min]
 report_checks -path_delay max -scene slow -fields {slew cap fanout} -digits 2 > $reports/5_eco_setup_before.rpt
 report_checks -path_delay min -scene fast -fields {slew cap fanout} -digits 2 > $reports/5_eco_hold_before.rpt
 
-# The swaps are applied to the routed database in a plain database session (flow/eco_swaps.py),
-# because with the global router loaded a swap left 13 nets of R14 open.
-proc write_swaps {masters lines} {
-  set file [open $::env(SWAPS) w]
-  foreach line $lines {
-    puts $file $line
+# A clean route is passed on unchanged.
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts [format "eco slack SS setup %.2f ps, FF hold %.2f ps, nothing to repair" $setup_before $hold_before]
+  if {$::env(STEP) eq "repair"} {
+    close [open $::env(SWAPS) w]
   }
-  dict for {name master} $masters {
-    set inst [[ord::get_db_block] findInst $name]
+  exit
+}
+
+if {$::env(STEP) eq "repair"} {
+  # THRESHOLD SWAPS
+  # The session loads the routing guides into the global router before any cell changes,
+  # because a master swap with no global route loaded crashes in its callback. The swaps are
+  # only decided here and applied in a plain database session (flow/eco_swaps.py), because
+  # written from this session they left 13 nets of R14 open.
+  set routed_masters {}
+  foreach inst [$block getInsts] {
+    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_size_down
+  report_corners swapped
+  set file [open $::env(SWAPS) w]
+  dict for {name master} $routed_masters {
+    set inst [$block findInst $name]
     if {[[$inst getMaster] getName] ne $master} {
       puts $file "$name [[$inst getMaster] getName]"
     }
   }
   close $file
-}
-
-# A clean route is passed on unchanged.
-set routed_masters {}
-foreach inst [$block getInsts] {
-  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
-}
-if {$setup_before >= 0 && $hold_before >= 0} {
-  puts [format "eco slack SS setup %.2f ps, FF hold %.2f ps, nothing to repair" $setup_before $hold_before]
-  write_swaps $routed_masters {}
-  exit
-}
-
-# THRESHOLD SWAPS
-# The session loads the routing guides into the global router before any cell changes,
-# because a master swap with no global route loaded crashes in its callback. A swap between
-# LVT and SLVT keeps the footprint and pins, so the routed wires stay as they are.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_size_down
-report_corners swapped
-if {[worst slow max] >= 0 && ([worst fast min] >= 0 || !$::env(ECO_HOLD_CELLS))} {
-  write_swaps $routed_masters {}
-  puts [format "eco slack SS setup %.2f -> %.2f ps, FF hold %.2f -> %.2f ps, threshold swaps only, no routing changed" \
+  puts [format "eco slack SS setup %.2f -> %.2f ps, FF hold %.2f -> %.2f ps, threshold swaps" \
     $setup_before [worst slow max] $hold_before [worst fast min]]
   exit
 }
 
-# Fillers are taken out so the changed cells can be legalised next to where they stand.
+# The hold session starts again from the routed database, without the swaps, and writes a
+# database only when it adds cells.
+if {$hold_before >= 0 || !$::env(ECO_HOLD_CELLS)} {
+  puts [format "eco FF hold %.2f ps, no hold cells" $hold_before]
+  exit
+}
+global_route -start_incremental
+
+# Fillers are taken out so the new cells can be legalised next to where they stand.
 remove_fillers
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-
-# SETUP
-# Threshold swaps first, then sizing, on the extracted parasitics.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap,sizeup -skip_last_gasp -verbose
-report_corners setup_repaired
 
 # HOLD
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
@@ -163,27 +164,13 @@ dict for {net loads} $groups {
 puts "hold cells inserted: $holds"
 report_corners hold_repaired
 
-# CHANGED CELLS
-# A swap between LVT and SLVT keeps the footprint and pins. Every other change (a new
-# cell, another size) is legalised and has its nets routed again.
+# NEW CELLS
 set changed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $masters $name]} {
-    lappend changed $inst
-  } elseif {[regsub {_ASAP7_75t_S?L$} [dict get $masters $name] ""] ne [regsub {_ASAP7_75t_S?L$} $master ""]} {
+  if {![dict exists $masters [$inst getName]]} {
     lappend changed $inst
   }
 }
-set swaps 0
-dict for {name master} $masters {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master && [lsearch -exact $changed $inst] < 0} {
-    incr swaps
-  }
-}
-puts "threshold swaps: $swaps, new or resized cells: [llength $changed]"
 
 # PLACEMENT
 set locked {}
@@ -249,7 +236,6 @@ close $drc
 check_antennas -report_file $reports/5_eco_antenna.rpt
 check_supplies
 write_db $::env(OUTPUT)
-write_swaps {} routed
 
 # EXTRACTED TIMING AFTER
 set spef [file rootname $::env(OUTPUT)].spef
@@ -261,8 +247,8 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_electrical.rpt
 report_design_area
-puts [format "eco slack SS setup %.2f -> %.2f ps, FF hold %.2f -> %.2f ps, %d swaps, %d new or resized cells, %d routing violations" \
-  $setup_before [worst slow max] $hold_before [worst fast min] $swaps [llength $changed] $violations]
+puts [format "eco slack SS setup %.2f -> %.2f ps, FF hold %.2f -> %.2f ps before the swaps, %d hold cells, %d routing violations" \
+  $setup_before [worst slow max] $hold_before [worst fast min] [llength $changed] $violations]
 if {$violations} {
   utl::error FLW 5 "$violations routing violations left after the ECO, see $reports/5_eco_drc.rpt"
 }

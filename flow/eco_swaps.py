@@ -3,9 +3,6 @@ import os
 import odb
 
 swaps = [line.split() for line in open(os.environ["SWAPS"]) if line.strip()]
-if swaps == [["routed"]]:
-    print("eco: the repair session wrote the rerouted database")
-    raise SystemExit(0)
 
 # THRESHOLD SWAPS
 # Footprints and pins are the same in both flavours, so the routed wires stay as they are.
@@ -16,4 +13,4 @@ for name, master in swaps:
     if not block.findInst(name).swapMaster(db.findMaster(master)):
         raise SystemExit(f"eco: {name} cannot take {master}")
 odb.write_db(db, os.environ["OUTPUT"])
-print(f"eco: {len(swaps)} threshold swaps applied to the routed database")
+print(f"eco: {len(swaps)} threshold swaps applied to {os.environ['INPUT']}")
