@@ -54,7 +54,7 @@ First review
      - medium
      - The slot bound was counted from the later of last tone and last estimate.
      - Counted from the slot's last tone word; a candidate waits for its PRBs' estimates; the latest estimate arrival (800 cycles) is stated.
-     - bench ``dmrs`` with the last estimate beat 800 cycles after the last tone word
+     - bench ``dmrs`` with the last estimate beat 800 cycles after the last tone word in first slots and estimates one PRB at a time in second slots, and the estimate-order check of every run built on the reference cases (a DCI record must follow the estimate beat that completes its candidate's last PRB by at least the decoding time). Fault ``dr06_first_prb_start``.
    * - DR-07
      - medium
      - K at most 64 leaves out format 2 at 20 MHz and format 2C.
@@ -214,7 +214,7 @@ Several cases were worked through and hold:
      - medium
      - The memory models drive ``rd_out`` (``rdata_out`` in the register file) to X at a clock edge with the enable low. A gated clock never rises with the enable low, so that branch can no longer run and a word stays on the output through idle cycles. A consumer that took a word one cycle late would now pass every bench run.
      - No RTL change, since no consumer does this today (see above). The bench needs a check of its own for it.
-     - Open. No test exists. It needs a bench assertion for each memory that its output is sampled only in the cycle after an access.
+     - The memory models hold a read word only until half a cycle after the next rising edge of their own clock pin, and give none after a write access. After that they drive the inverted word, since Verilator has two states and a late consumer must then pass a wrong value on. Every bench run fails but ``gather`` when the traceback takes each survivor word one cycle late. Fault ``cg1_late_survivor_word``.
    * - CG-2
      - medium
      - A gate enable stuck at 1 restores the free-running clock and gives identical results, so a mutant or fault of that kind passes the bench and ``gatesim``. With the enable of every SRAM gate tied to 1, bench ``workload``, ``elens`` (then also holding the second-subframe sequence) and ``resets`` still pass. Only the sign-off ``power`` and ``ir`` figures would move.

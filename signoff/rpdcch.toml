@@ -171,6 +171,18 @@ fails = "bench:run/test=resets"
 patch = "tests/faults/cg2_tone_bank_clock_free.patch"
 fails = "bench:run/test=workload"
 
+[[fault]]
+patch = "tests/faults/cg1_late_survivor_word.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/dr06_first_prb_start.patch"
+fails = "bench:run/test=dmrs"
+
+[[fault]]
+patch = "tests/faults/m24_survivor_write_enable.patch"
+fails = "bench:run/test=workload"
+
 # Own checks, each on a damaged input
 [[fault]]
 patch = "tests/faults/four_state_queue_count.patch"

@@ -410,6 +410,7 @@ module rpdcch_tb;
   longint slot_est_start  [MAX_SERIAL];    // edge of its est_first beat
   int     slot_tone_wait  [MAX_SERIAL];    // edges its first tone word waited for ready
   int     slot_est_wait   [MAX_SERIAL];    // edges its est_first beat waited for ready
+  longint slot_prb_est    [MAX_SERIAL][8]; // edge of each PRB's last estimate beat
   bit     slot_tone_seen  [MAX_SERIAL];
   bit     slot_est_seen   [MAX_SERIAL];
   bit     tone_reported   [MAX_SERIAL];
@@ -442,6 +443,10 @@ module rpdcch_tb;
   int          slot_worst = -1;
   int          slot_measured = 0;
   int          hold_worst = 0;
+  bit          check_estimates = 1'b0;   // the loaded case's set is the working set
+  int          estimate_checked = 0;
+  int          estimate_late = 0;        // of them, on estimates that came after the last tone word
+  longint      estimate_margin = -1;
 
   function automatic void clear_slot(input int s);
     slot_announced[s] = 1'b0;
@@ -459,6 +464,8 @@ module rpdcch_tb;
     slot_est_start[s] = -1;
     slot_tone_wait[s] = 0;
     slot_est_wait[s] = 0;
+    for (int p = 0; p < 8; p++)
+      slot_prb_est[s][p] = -1;
     slot_tone_seen[s] = 1'b0;
     slot_est_seen[s] = 1'b0;
     tone_reported[s] = 1'b0;
@@ -639,6 +646,37 @@ module rpdcch_tb;
     end
   endtask
 
+  // A candidate starts combining only once the estimates of its PRBs are in, and the record
+  // then needs at least the decoding of its job, 2K steps of one cycle, after the size-0 job
+  // for size 1. Estimates arrive in PRB order, so the candidate's last PRB stands for all.
+  task automatic judge_estimate_order(input int s, input logic [63:0] record);
+    int          candidate = record_candidate(record);
+    int          parity = slot_ns[s] % 2;
+    logic [31:0] entry = case_register((parity ? ADDR_CAND1 : ADDR_CAND0) + 12'(4 * candidate));
+    logic [31:0] sizes = case_register(ADDR_SIZES);
+    bit          reg_mode = case_register(ADDR_CTRL) >> (2 + parity) & 1;
+    int          prb_last;
+    int          decoding;
+    longint      taken;
+
+    prb_last = reg_mode ? int'(case_register(ADDR_REGION) >> 16 & 7) : int'(entry[5:0]) + (1 << entry[9:8]) - 1;
+    decoding = 2 * int'(sizes[6:0]) + (record[57] ? 2 * int'(sizes[14:8]) : 0);
+    taken = slot_prb_est[s][prb_last];
+    if (taken < 0) begin
+      fail($sformatf("slot %0d: DCI record of candidate %0d before the estimates of PRB %0d were in",
+                     slot_ns[s], candidate, prb_last));
+      return;
+    end
+    if (cycle - taken < decoding)
+      fail($sformatf("slot %0d: DCI record of candidate %0d %0d cycles after the estimates of PRB %0d, decoding alone takes %0d",
+                     slot_ns[s], candidate, cycle - taken, prb_last, decoding));
+    estimate_checked++;
+    if (slot_last_tone[s] && taken > slot_tone_cycle[s])
+      estimate_late++;
+    if (estimate_margin < 0 || cycle - taken - decoding < estimate_margin)
+      estimate_margin = cycle - taken - decoding;
+  endtask
+
   // Records come in slot order, so an older slot that sent nothing has been dropped.
   task automatic take_record(input logic [63:0] record);
     int number = int'(record[52:48]);
@@ -662,6 +700,8 @@ module rpdcch_tb;
     if (!record[63]) begin
       dci_count++;
       slot_may_drop[s] = 1'b0;
+      if (check_estimates)
+        judge_estimate_order(s, record);
       if (slot_dcis_seen[s] >= slot_exp_count[s])
         fail($sformatf("slot %0d: DCI record %h beyond the %0d expected", number, record, slot_exp_count[s]));
       else if (record != expect_pool[slot_exp_base[s] + slot_dcis_seen[s]])
@@ -921,6 +961,8 @@ module rpdcch_tb;
       serial = est_word.serial;
       if (serial != NO_SLOT && serial >= slot_base) begin
         slot_est_in[serial]++;
+        if (slot_est_in[serial] % BEATS_PER_PRB == 0 && slot_est_in[serial] <= 8 * BEATS_PER_PRB)
+          slot_prb_est[serial][slot_est_in[serial] / BEATS_PER_PRB - 1] = cycle;
         if (est_word.first) begin
           est_owner = serial;
           slot_est_start[serial] = cycle;
@@ -1335,6 +1377,18 @@ module rpdcch_tb;
     end
   endtask
 
+  // One PRB at a time, the first at once and the last beat est_lag cycles after the call.
+  task automatic pace_estimates(input int index, input int serial, input int est_lag);
+    int prbs = slot_beats[index] / BEATS_PER_PRB;
+    int gap = (est_lag - slot_beats[index] - 2 * prbs) / (prbs > 1 ? prbs - 1 : 1);
+    for (int p = 0; p < prbs; p++) begin
+      if (p > 0 || prbs == 1)
+        ticks(gap);
+      send_estimates(index, serial, BEATS_PER_PRB * p, BEATS_PER_PRB);
+      wait_streams_idle();
+    end
+  endtask
+
   // Plays the loaded case. Each slot is announced after the last words of the one before.
   task automatic play_case(input int mode, input int est_lag);
     int serial;
@@ -1351,9 +1405,16 @@ module rpdcch_tb;
         break;
       send_tones(i, serial, 0, slot_tones[i]);
 
-      // DMRS-style estimates follow the last tone word.
+      // DMRS-style estimates follow the last tone word. A first slot gets them all at the
+      // end of the lag, the worst case for the slot bound. A second slot gets them one PRB at
+      // a time, so that each candidate waits for the estimates of its own PRBs.
       if (case_flags[0]) begin
         wait_streams_idle();
+        if (est_lag > 0 && slot_number_of[i] % 2 == 1) begin
+          pace_estimates(i, serial, est_lag);
+          previous = serial;
+          continue;
+        end
         ticks(est_lag > slot_beats[i] ? est_lag - slot_beats[i] : 0);
       end
       if (mode == OVERLAPPED && previous >= 0)
@@ -1372,6 +1433,7 @@ module rpdcch_tb;
   endtask
 
   task automatic run_cases(input string names[$], input int mode, input int est_lag);
+    check_estimates = 1'b1;
     foreach (names[n]) begin
       load_case(names[n]);
       configure_case();
@@ -1379,6 +1441,7 @@ module rpdcch_tb;
       wait_records();
       expect_status(lost_status());
     end
+    check_estimates = 1'b0;
     check_counters();
   endtask
 
@@ -1564,6 +1627,23 @@ module rpdcch_tb;
       fail("no slot was measured");
     else if (slot_worst > slot_bound)
       fail($sformatf("slot took %0d cycles, the bound is %0d", slot_worst, slot_bound));
+  endtask
+
+  // Every slot's last estimate beat comes at the longest lag that the slot bound allows.
+  task automatic run_dmrs();
+    int first = next_serial;
+    int lag;
+
+    run_workload('{"dmrs"}, ESTIMATE_LAG);
+    for (int s = first; s < next_serial; s++) begin
+      lag = int'(slot_prb_est[s][slot_est_full[s] / BEATS_PER_PRB - 1] - slot_tone_cycle[s]);
+      bench_check(lag > ESTIMATE_LAG - 16 && lag <= ESTIMATE_LAG,
+                  $sformatf("slot %0d: last estimate beat %0d cycles after the last tone word, not just within %0d",
+                            slot_ns[s], lag, ESTIMATE_LAG));
+      $display("slot %0d: last estimate beat %0d cycles after the last tone word", slot_ns[s], lag);
+    end
+    if (estimate_late == 0)
+      fail("no DCI record came from estimates sent after the last tone word");
   endtask
 
   // Sixteen level-8 REG candidates at K = 64 in both slots, each slot measured on its own.
@@ -2320,7 +2400,7 @@ module rpdcch_tb;
     case (test_name)
       "workload":     run_workload('{"workload"}, 0);
       "sizes":        run_workload('{"sizes"}, 0);
-      "dmrs":         run_workload('{"dmrs"}, ESTIMATE_LAG);
+      "dmrs":         run_dmrs();
       "elens":        run_cases('{"elens", "short", "sizes", "short", "sizes"}, OVERLAPPED, 0);
       "cases":        run_cases('{"rnti1", "rnti4", "lowgain", "fullscale", "edge_crs", "edge_dmrs", "edge_weak",
                                   "ties", "erasure", "reg", "reg_start1", "reg_start2", "reg_small"}, OVERLAPPED, 0);
@@ -2339,6 +2419,9 @@ module rpdcch_tb;
       $display("FIGURE passthrough_cycles %0d", pt_latency);
     if (slot_measured > 0)
       $display("FIGURE slot_cycles %0d", slot_worst);
+    if (estimate_checked > 0)
+      $display("estimate order: %0d DCI records, %0d on late estimates, closest %0d cycles beyond decoding",
+               estimate_checked, estimate_late, estimate_margin);
     $display("records %0d, closing %0d, DCI %0d, dropped %0d, %0d cycles", record_index, closing_count,
              dci_count, dropped_count, cycle);
     if (error_count > 0)

@@ -42,12 +42,39 @@ module fakeregfile_32x46 #(
   end
 
   // READ PORT
+  logic [BITS-1:0] word;                 // word of the last read
+  int unsigned     reads = 0;            // read clock edges so far
+
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      word <= mem[raddr_in];
     end else begin
-      rdata_out <= 'x;
+      word <= 'x;
     end
+    reads <= reads + 1;
   end
+
+  // READ DATA
+  // As in the single-port models, the word is good from the read to the next rising clk edge
+  // and is inverted half a cycle after that edge unless another read came, because the gated
+  // read clock gives no idle edge.
+  int unsigned     expired = 0;          // read whose word is no longer held
+  realtime         rise_time = 0.0;
+
+  always @(posedge rclk) begin
+    rise_time = $realtime;
+  end
+
+  always @(negedge rclk) begin : expiry
+    int unsigned held;
+    realtime     high;
+    held = reads;
+    high = $realtime - rise_time;
+    #(1.5 * high);
+    if (reads == held)
+      expired = held;
+  end
+
+  assign rdata_out = (expired != reads) ? word : ~word;
 
 endmodule
