@@ -690,6 +690,12 @@ TT in R12. The SRAM clock gates are hung on the nearest register leaf after
 the tree is built, fed from the net above the leaf buffer, so that an SRAM is
 clocked at the depth of the registers. The clock wires are estimated on M5.
 
+The builder may place buffers over the macros, and the tree is legalized
+before any repair reads its timing. Kept off the macros, the builder moved the
+buffer above the leaves around the estimate store 47 um back along its branch,
+and those registers came 40 ps after the mean at FF in R14 (R15 has the
+figures).
+
 .. list-table::
    :header-rows: 1
 
@@ -706,7 +712,7 @@ A register whose own input has at least 150 ps of slack may be clocked one
 buffer earlier than its leaf when it launches a failing path. The global-route
 step does this, and hold repair follows it. The net above a leaf is a long
 trunk, so a register is moved only where that net's slew at the leaf buffer
-is at most 45 ps at SS. A register whose D input is a constant (a bit that
+is at most 55 ps at SS. A register whose D input is a constant (a bit that
 synthesis tied off) has no timed input and is never moved.
 
 SRAM input hold
@@ -716,9 +722,13 @@ Every SRAM input needs 50 ps of hold in the macros' views, which are typical
 only. At SS the memories' internal delays are about 1.4 times the typical
 ones, so the requirement there would be about 70 ps, and the views understate
 it by about 20 ps. At FF they overstate it. Hold repair gives every register
-and SRAM input a margin of 10 ps at both corners. At global route each SRAM
-input whose hold slack is still under the 20 ps guard band gets a hold cell
-(HB2xp67) of its own. R12 used 40 ps, a figure taken from a routed timing
+and SRAM input a margin of 10 ps at both corners after the tree and 20 ps at
+global route, where R14 lost 17 ps between the repair and the routed result.
+At global route each SRAM input whose hold slack is still under the 20 ps
+guard band gets a hold cell (HB2xp67) of its own. The routed ECO adds a hold
+cell where an endpoint is still under 5 ps at FF, in front of every load of
+that net within 15 ps, since a cell before one load alone leaves the others
+faster. R12 used 40 ps, a figure taken from a routed timing
 report that had not read the extracted parasitics back, and placed 841 such
 cells.
 
