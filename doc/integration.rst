@@ -65,8 +65,8 @@ Hand-off views
 into ``build/rpdcch/views``. ``make handoff`` copies the abstract and both
 timing models into ``views/``, where they are committed, and sign-off checks
 that the committed copies equal the ones just built (Liberty within 1% or
-0.5 ps). The views in ``views/`` come from R14, the routed run of the flow at
-commit ``7a2a44d``.
+0.5 ps). The views in ``views/`` come from R15, the routed run of the flow at
+commit ``f79a099``.
 
 .. list-table::
    :header-rows: 1
@@ -135,32 +135,32 @@ Two runs gave byte-identical models, with 2 and with 4 threads.
 session, with the same constraints and the 10 fF load, and sets the figures
 beside those of the models. Setup and hold are taken back to the port as
 checks against the ``clk`` pin, the worst over every bit and both edges. From
-R14:
+R15:
 
 ======  ===============  ===============  =======  ======  ===========  ==========
 corner  port             figure           Liberty  routed  routed, OCV  difference
 ======  ===============  ===============  =======  ======  ===========  ==========
-SS      ``tone_data``    setup            68.7     68.7    95.5         -26.9
-SS      ``tone_data``    hold             71.2     71.2    90.1         -18.8
-SS      ``est_data``     setup            212.9    212.9   247.4        -34.5
-SS      ``est_data``     hold             87.7     87.7    108.9        -21.2
-SS      ``slot_valid``   setup            3.9      3.9     24.4         -20.5
-SS      ``slot_valid``   hold             68.9     68.9    87.7         -18.8
-SS      ``res_data``     clock to output  385.0    385.0   404.2        -19.2
-SS      ``pt_out_data``  clock to output  406.2    406.2   426.5        -20.3
-FF      ``tone_data``    setup            -20.4    -20.4   -4.2         -16.1
-FF      ``tone_data``    hold             71.4     71.4    86.6         -15.2
-FF      ``est_data``     setup            57.8     57.9    78.3         -20.5
-FF      ``est_data``     hold             93.4     93.4    107.8        -14.4
-FF      ``slot_valid``   setup            -37.8    -37.8   -25.6        -12.2
-FF      ``slot_valid``   hold             66.6     66.6    78.5         -11.9
-FF      ``res_data``     clock to output  247.0    247.0   259.4        -12.3
-FF      ``pt_out_data``  clock to output  251.5    251.4   264.0        -12.6
+SS      ``tone_data``    setup            16.2     16.1    36.9         -20.8
+SS      ``tone_data``    hold             122.1    122.1   137.8        -15.7
+SS      ``est_data``     setup            -37.3    -37.3   -19.3        -18.0
+SS      ``est_data``     hold             110.8    110.8   127.5        -16.7
+SS      ``slot_valid``   setup            20.0     20.0    40.8         -20.8
+SS      ``slot_valid``   hold             48.9     48.9    68.1         -19.2
+SS      ``res_data``     clock to output  376.2    376.2   395.0        -18.8
+SS      ``pt_out_data``  clock to output  405.7    405.7   426.0        -20.3
+FF      ``tone_data``    setup            -27.9    -27.9   -15.7        -12.2
+FF      ``tone_data``    hold             96.8     96.8    107.3        -10.5
+FF      ``est_data``     setup            -51.7    -51.7   -41.1        -10.6
+FF      ``est_data``     hold             93.0     93.0    104.1        -11.1
+FF      ``slot_valid``   setup            -25.8    -25.8   -13.6        -12.2
+FF      ``slot_valid``   hold             52.8     52.8    64.7         -11.9
+FF      ``res_data``     clock to output  234.7    234.7   246.4        -11.7
+FF      ``pt_out_data``  clock to output  250.1    250.1   262.6        -12.5
 ======  ===============  ===============  =======  ======  ===========  ==========
 
 All figures are in ps. "routed" is the block without derates and "routed,
 OCV" with the 5% derates of sign-off (10% on the SRAMs). Without derates the
-models equal the routed block within 0.1 ps. With them the block needs 12 to
-35 ps more than its models state, so the chip must apply its own OCV derate to
+models equal the routed block within 0.1 ps. With them the block needs 10 to
+21 ps more than its models state, so the chip must apply its own OCV derate to
 the block's arcs or keep that much margin at these ports. The SRAMs have a
 typical view only, so every arc through an SRAM is an estimate.

@@ -577,9 +577,9 @@ registers its 16 first-stage winners in the cycle after the last step, so the
 next job can overwrite the metrics at once. The metric bound holds: spread at
 most ``6 x 189 = 1,134``, plus one branch metric 1,323, inside 2,047.
 
-From the routed timing of R14 (``make review-paths``), the recursion's 768
+From the routed timing of R15 (``make review-paths``), the recursion's 768
 metric registers form 18,432 timed register pairs with no exception. Its worst
-setup slack is +26.9 ps at SS and its worst hold slack +44.3 ps at FF.
+setup slack is +22.9 ps at SS and its worst hold slack +32.0 ps at FF.
 
 Floorplan
 ~~~~~~~~~

@@ -88,3 +88,13 @@ cells plus macros.
      - 0 (router), drc passed
      - 21,013
      - ``r14_closure.rst``
+   * - R15
+     - f79a099
+     - final, routed ECO with hold cells, full sign-off
+     - +6.0
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 21,343
+     - ``r15_tree_hold.rst``

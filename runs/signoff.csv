@@ -1,16 +1,16 @@
 name,figure,value
 rpdcch,bench_passthrough_cycles,2
 rpdcch,bench_slot_cycles,4601
-rpdcch,cell_area_um2,12061.7
+rpdcch,cell_area_um2,12391.5
 rpdcch,core_area_um2,36212.5
 rpdcch,die_area_um2,37908.9
 rpdcch,excepted_endpoints,316
 rpdcch,exceptions,11
-rpdcch,hold_slack_ns,-0.016003
+rpdcch,hold_slack_ns,0.004672
 rpdcch,max_delays_ns,0.889
 rpdcch,period_ns,0.889
-rpdcch,power_mw,72.2625
-rpdcch,setup_slack_ns,0.007039
+rpdcch,power_mw,72.3966
+rpdcch,setup_slack_ns,0.006015
 rpdcch,synth_cells,74878
 rpdcch,timed_endpoints,53166
-rpdcch,wire_length_um,604509
+rpdcch,wire_length_um,609657

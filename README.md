@@ -10,25 +10,24 @@ result records. A 256-bit tone bus passes through with two register stages.
 
 ![Routed layout, cells shaded by unit: estimate store north-west, tone banks along the south edge, soft buffers on the north edge, survivor banks south-east](runs/layout.png)
 
-**Status: not signed off.** Run R14 (flow of commit `7a2a44d`) is routed and
-has had a full `signoff` run in modes `func` and `shift` with the own checks.
-Setup is met at every corner, the static drop and the clock slew are within
-their limits, and every functional, layout and equivalence check passes. Open
-are hold on a few scan inputs and SRAM data inputs (-6.8 ps at FF in mode
-`func`, -16.0 ps at SS in mode `shift`), the data-pin slew limit on 39 to 65
-pins (up to 358 ps against 320 ps) and the own port-register clock check at
-FF (+40 ps against 30 ps on the estimate port registers). Every sign-off item
-that is open stands in `signoff/pending` with its figure and cause. The RTL is
-frozen (`doc/plan.rst`, RTL freeze) with a die of 237.168 x 159.840 um
-(37,909 um2).
+**Status: not signed off.** Run R15 (flow of commit `f79a099`, sign-off at
+`c4c2b3e`) is routed from a clean checkout and has had a full `signoff` run in
+modes `func` and `shift` with the own checks. Setup and hold are met at SS, TT
+and FF in both modes, the port registers' clocks are within their budget, and
+every functional, layout and equivalence check passes. Open are the data-pin
+slew limit on 8 pins (up to 392 ps against 320 ps, on long nets of placement
+buffers) and the static drop on VDD (3.25% against 3%, at one clock buffer
+beside the estimate store). Both stand in `signoff/pending` with their figures
+and causes. The RTL is frozen (`doc/plan.rst`, RTL freeze) with a die of
+237.168 x 159.840 um (37,909 um2).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, OCV | 889 ps | met at SS, TT and FF after routing, extracted (+7.0 ps in the flow) | R14 |
-| hold at FF (and SS) | met | -6.8 ps on 4 of 21,063 endpoints at FF in mode func; -16.0 ps on one scan input in mode shift | R14 |
-| metric recursion in one cycle, no exception | met | +26.9 ps at SS, +44.3 ps hold at FF, no exception on 18,432 register pairs | R14 |
+| core clock at SS 0.63 V 100 C, OCV | 889 ps | met at SS, TT and FF after routing, extracted (+6.0 ps at SS) | R15 |
+| hold at FF (and SS) | met | met in modes func and shift (+4.7 ps at FF, +34.1 ps at SS) | R15 |
+| metric recursion in one cycle, no exception | met | +22.9 ps at SS, +32.0 ps hold at FF, no exception on 18,432 register pairs | R15 |
 | slot bound, last tone word to closing record | at most 6,000 cycles | 4,601 (reference case), 4,040 (K = 44 and 64), 2,519 (DMRS, late estimates), 4,764 (REG worst case) | bench `workload`, `sizes`, `dmrs`, `reg_worst` |
 | combiner size | 4 to 8 multipliers | 8; at 4 the REG worst case takes 6,047 cycles | R13 |
 | pass-through latency | exactly 2 cycles | 2 | bench, every run |
@@ -36,11 +35,11 @@ frozen (`doc/plan.rst`, RTL freeze) with a die of 237.168 x 159.840 um
 | outline | 1.5:1, long side east-west, 52% starting utilization, die at most 37,909 um2 | 237.168 x 159.840 um (37,909 um2), 1.484:1, 51.8% | R14 |
 | SLVT share | at most 28% of cells | 2.6% | R14 |
 | clock-pin slew at TT | at most 60 ps | 43.3 ps worst | R14 |
-| routing layers | M1 to M7 | M2 to M7, detailed route with no violation, 604,508 um | R14 |
-| static IR drop | 3% per rail | 2.78% (19.5 mV) on VDD and 2.18% (15.3 mV) on VSS, with the chip's M8 crossing every M7 strap | R14 |
-| power (workload) | reported | 72.3 mW at TT, 38.2 mW of it in the SRAMs (98.8 mW in R12, before the SRAM clocks were gated) | R14 |
+| routing layers | M1 to M7 | M2 to M7, detailed route with no violation, 609,602 um | R15 |
+| static IR drop | 3% per rail | 3.25% (22.8 mV) on VDD at one clock buffer beside the estimate store, open; 2.78% in R14 | R15 |
+| power (workload) | reported | 72.4 mW at TT (R15); 38.2 mW of it in the SRAMs in R14 (98.8 mW in R12, before the SRAM clocks were gated) | R15, R14 |
 | RTL coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches (one line of `cand_gather` unreached) | R14 |
-| mutants | 85% and 70% caught | 90% (27 of 30) and 95% (19 of 20) | R14 |
+| mutants | 85% and 70% caught | 93% (28 of 30) and 95% (19 of 20); the three survivors are equivalent | R15 |
 
 Each figure names the run that made it; the run records in `runs/` name their
 commits. The SRAMs have a typical view only, so every SRAM timing and power
@@ -82,8 +81,8 @@ make cases         # regenerate tests/cases from the reference model
 
 `make signoff` runs the project's own checks (`four-state`, `scan-shift`,
 `port-clock`, `review-paths`, `vt-mix`, `outline`) and then
-`signoff run signoff/rpdcch.toml`, and fails if any of them fails. In R14 the
-own checks passed except `port-clock`. A full rebuild takes about two and a
+`signoff run signoff/rpdcch.toml`, and fails if any of them fails. In R15
+every own check passed. A full rebuild takes about two and a
 half hours on 8 threads, with detailed routing at about 30 GB. `build/` holds
 everything that is generated; it may be a link to a cache folder. `make ci`
 takes about 20 minutes.
