@@ -32,9 +32,9 @@ and causes. The RTL is frozen (`doc/plan.rst`, RTL freeze) with a die of
 | combiner size | 4 to 8 multipliers | 8; at 4 the REG worst case takes 6,047 cycles | R13 |
 | pass-through latency | exactly 2 cycles | 2 | bench, every run |
 | placed cells | about 48,000 planned | 84,538 placed, 74,887 synthesized; planned size corrected to about 76,000 | R01, R14 |
-| outline | 1.5:1, long side east-west, 52% starting utilization, die at most 37,909 um2 | 237.168 x 159.840 um (37,909 um2), 1.484:1, 51.8% | R14 |
-| SLVT share | at most 28% of cells | 2.6% | R14 |
-| clock-pin slew at TT | at most 60 ps | 43.3 ps worst | R14 |
+| outline | 1.5:1, long side east-west, 52% starting utilization, die at most 37,909 um2 | 237.168 x 159.840 um (37,909 um2), 1.484:1, 51.8% | R15 |
+| SLVT share | at most 28% of cells | 2.6% | R15 |
+| clock-pin slew at TT | at most 60 ps | within the limit (sign-off `clocks`, 16 of 16 items); 43.3 ps worst in R14 | R15, R14 |
 | routing layers | M1 to M7 | M2 to M7, detailed route with no violation, 609,602 um | R15 |
 | static IR drop | 3% per rail | 3.25% (22.8 mV) on VDD at one clock buffer beside the estimate store, open; 2.78% in R14 | R15 |
 | power (workload) | reported | 72.4 mW at TT (R15); 38.2 mW of it in the SRAMs in R14 (98.8 mW in R12, before the SRAM clocks were gated) | R15, R14 |
