@@ -9,8 +9,11 @@ ECO_HOLD_SETUP_ROOM = 60
 ECO_HOLD_CELLS = 1
 ECO_HOLD_CELL = HB2xp67_ASAP7_75t_L
 ECO_ROUTE_END_ITERATION = 20
+# Extracted slews equal sign-off's (R15: 391.8 ps at place16345/A in both), so the slew repair
+# keeps a smaller margin than the global-route stage's estimate needs.
+ECO_SLEW_MARGIN = 10
 
-export ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION
+export ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION
 
 .PHONY: eco
 
@@ -21,7 +24,7 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route_extract.inputs $(LIBS) $(FAST_LIBS)
 	STEP=extract INPUT=$(BUILD)/5_route.odb SDC=constraints/func.sdc SPEF=$@ THREADS=$(THREADS) \
 	  $(OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/eco.tcl
 
-$(eval $(call inputs,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/common.sdc flow/eco.tcl flow/eco_swaps.py flow/extract.tcl $(BACKEND_LOAD),SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION FILL_CELLS))
+$(eval $(call inputs,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/common.sdc flow/eco.tcl flow/eco_swaps.py flow/extract.tcl $(BACKEND_LOAD),SETUP_MARGIN ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION FILL_CELLS))
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs $(LIBS) $(FAST_LIBS)
 	STEP=repair INPUT=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef SDC=constraints/func.sdc THREADS=$(THREADS) \
 	  SWAPS=$(BUILD)/5_3_eco.swaps $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl

@@ -74,9 +74,12 @@ set hold_before [worst fast min]
 report_checks -path_delay max -scene slow -fields {slew cap fanout} -digits 2 > $reports/5_eco_setup_before.rpt
 report_checks -path_delay min -scene fast -fields {slew cap fanout} -digits 2 > $reports/5_eco_hold_before.rpt
 
+set slews_before [sta::max_slew_violation_count]
+report_check_types -max_slew -violators > $reports/5_eco_electrical_before.rpt
+
 # A clean route is passed on unchanged.
-if {$setup_before >= 0 && $hold_before >= 0} {
-  puts [format "eco slack SS setup %.2f ps, FF hold %.2f ps, nothing to repair" $setup_before $hold_before]
+if {$setup_before >= 0 && $hold_before >= 0 && !$slews_before} {
+  puts [format "eco slack SS setup %.2f ps, FF hold %.2f ps, no slew violation, nothing to repair" $setup_before $hold_before]
   if {$::env(STEP) eq "repair"} {
     close [open $::env(SWAPS) w]
   }
@@ -110,10 +113,12 @@ if {$::env(STEP) eq "repair"} {
   exit
 }
 
-# The hold session starts again from the routed database, without the swaps, and writes a
-# database only when it adds cells.
-if {$hold_before >= 0 || !$::env(ECO_HOLD_CELLS)} {
-  puts [format "eco FF hold %.2f ps, no hold cells" $hold_before]
+# The cell session starts again from the routed database, without the swaps, and writes a
+# database only when it adds cells: buffers where the extracted slew breaks the limit, and hold
+# cells where hold is missed.
+set add_holds [expr {$hold_before < 0 && $::env(ECO_HOLD_CELLS)}]
+if {!$add_holds && !$slews_before} {
+  puts [format "eco FF hold %.2f ps, no slew violation, no cells added" $hold_before]
   exit
 }
 global_route -start_incremental
@@ -125,12 +130,26 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# SLEW
+# The global-route stage repairs slew on its estimates, but detailed routing takes some long
+# two-pin nets on other layers and detours (R15: eight pins over the limit at SS, up to 392 ps).
+# Those nets are buffered here on their extracted parasitics. The scan enable's case is lifted
+# as in the global-route repair, so that the clock-gate copies' enable nets are seen.
+if {$slews_before} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+  puts "slew violations before the new route: $slews_before -> [sta::max_slew_violation_count]"
+}
+
 # HOLD
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
 set endpoints {}
-foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 200 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
-  lappend endpoints [get_property $path endpoint]
+if {$add_holds} {
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_HOLD_MARGIN)] {
+    lappend endpoints [get_property $path endpoint]
+  }
 }
 
 # One cell takes every load of a net that is near the margin. A cell on one load alone leaves
@@ -247,8 +266,8 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_electrical.rpt
 report_design_area
-puts [format "eco slack SS setup %.2f -> %.2f ps, FF hold %.2f -> %.2f ps before the swaps, %d hold cells, %d routing violations" \
-  $setup_before [worst slow max] $hold_before [worst fast min] [llength $changed] $violations]
+puts [format "eco slack SS setup %.2f -> %.2f ps, FF hold %.2f -> %.2f ps before the swaps, %d new cells, slew violations %d -> %d, %d routing violations" \
+  $setup_before [worst slow max] $hold_before [worst fast min] [llength $changed] $slews_before [sta::max_slew_violation_count] $violations]
 if {$violations} {
   utl::error FLW 5 "$violations routing violations left after the ECO, see $reports/5_eco_drc.rpt"
 }

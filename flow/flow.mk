@@ -26,7 +26,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 export TOP PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SYNTH_LIBS LIBS
 export SYNTH_PERIOD_PS SYNTH_VT DONT_USE UTILIZATION ASPECT MIN_CORE_HEIGHT CORE_MARGIN
 export MACRO_HALO PIN_CHANNEL COLUMN_DENSITY ACS_REGION ACS_INSTANCES
-export RAIL_PITCH M5_PITCH M6_PITCH M7_PITCH TAP_DISTANCE
+export GRID_HALO_Y RAIL_PITCH M5_PITCH M6_PITCH M7_PITCH TAP_DISTANCE
 export PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS_CLK SCAN_CHAINS_PCLK
 export REPORTS
 
@@ -76,7 +76,7 @@ $(eval $(call inputs,2_3_macros,$(BUILD)/2_2_scan.odb flow/macros.py flow/netlis
 $(BUILD)/2_3_macros.odb: $(BUILD)/2_3_macros.inputs
 	INPUT=$(BUILD)/2_2_scan.odb OUTPUT=$@ $(ODB_PYTHON) -log $(LOGS)/2_3_macros.log flow/macros.py > $(LOGS)/2_3_macros.out || { tail -5 $(LOGS)/2_3_macros.out; exit 1; }
 
-$(eval $(call inputs,2_4_power,$(BUILD)/2_3_macros.odb flow/power.tcl $(LOAD),MACRO_HALO RAIL_PITCH M5_PITCH M6_PITCH M7_PITCH TAP_DISTANCE))
+$(eval $(call inputs,2_4_power,$(BUILD)/2_3_macros.odb flow/power.tcl $(LOAD),MACRO_HALO GRID_HALO_Y RAIL_PITCH M5_PITCH M6_PITCH M7_PITCH TAP_DISTANCE))
 $(BUILD)/2_4_power.odb: $(BUILD)/2_4_power.inputs
 	INPUT=$(BUILD)/2_3_macros.odb OUTPUT=$@ $(OPENROAD) -log $(LOGS)/2_4_power.log flow/power.tcl
 

@@ -26,9 +26,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MACRO GRID
-# Dense M5 straps over every macro reach its M4 supply pins.
+# Dense M5 straps over every macro reach its M4 supply pins. The core straps stop at the grid's
+# halo around a macro. Above and below a macro that halo is kept one rail pitch or more inside
+# the placement halo, so that the last rail that carries cells still gets its via to M5: with
+# the full halo the M5 straps ended 5 nm short of the VDD rail under the estimate store, which
+# was then fed along M1 and M2 from beyond the macro's ends (3.25% of drop at a clock buffer
+# there in R15, 0.8% one row lower).
 define_pdn_grid -name macros -macro -voltage_domains CORE -orient {R0 MY MX R180} \
-  -cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeregfile_32x46} -halo $::env(MACRO_HALO)
+  -cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64 fakeregfile_32x46} \
+  -halo [list $::env(MACRO_HALO) $::env(GRID_HALO_Y) $::env(MACRO_HALO) $::env(GRID_HALO_Y)]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -128,6 +128,20 @@ if {$::env(STEP) eq "global"} {
   estimate_parasitics -global_routing
   report_corners repaired
 
+  # SLEW ON THE FINAL ROUTE
+  # The full pass routes some nets longer than the incremental one did, and nothing repaired
+  # them after it: in R15 two-pin nets of 100 to 170 um from placement buffers read up to
+  # 557 ps at SS on this route (place16345/A) and 392 ps after detailed routing. Slew is
+  # repaired once more on the final route, incrementally.
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  report_corners slew_repaired
+
   # THRESHOLD SWAPS ON THE FINAL ROUTE
   # The full pass puts some repaired nets back on lower layers. Swaps between LVT and SLVT
   # keep every footprint and pin, so the routes stay valid.

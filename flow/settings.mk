@@ -20,6 +20,8 @@ RAIL_PITCH = 0.54
 M5_PITCH = 10.8
 M6_PITCH = 10.8
 M7_PITCH = 5.4
+# The grid's halo above and below a macro, inside the placement halo (MACRO_HALO).
+GRID_HALO_Y = 1
 TAP_DISTANCE = 25
 
 # PLACEMENT
