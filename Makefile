@@ -55,13 +55,14 @@ ci:
 
 # Every own check runs even after another has failed, and the target fails if any did.
 # The outline is judged on the floorplan, where the core was sized from the netlist.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff: final views
 	@failed=""; \
 	for check in four-state scan-shift port-clock review-paths "vt-mix DB=build/rpdcch/6_final.odb" \
 	  "outline DB=build/rpdcch/2_1_floorplan.odb"; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
 	done; \
-	$(SIGNOFF) run signoff/rpdcch.toml || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/rpdcch.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed$$failed"; exit 1; fi
 
 clean:

@@ -671,6 +671,15 @@ array and the estimate store from 21.5 and 20.1 mV to 11.9 and 12.9 mV. M6
 keeps its pitch, so the pass-through's tracks over the south macro row stay
 free (DR-12).
 
+The core straps stop at the macro grid's halo. Above and below a macro that
+halo is 1 um, inside the 2 um placement halo, so that the last rail that
+carries cells under or over a macro has its vias to M5 like any other row.
+With the grid's halo at 2 um the M5 straps ended 5 nm short of the VDD rail
+under the estimate store, and that rail was fed along M1 and M2 from beyond
+the macro's ends: 3.25% of drop at a clock buffer there in R15, against 0.8%
+one row lower. Beside a macro's pin edge the halo stays 2 um, so no strap
+crosses the pin access.
+
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
@@ -731,6 +740,21 @@ that net within 15 ps, since a cell before one load alone leaves the others
 faster. R12 used 40 ps, a figure taken from a routed timing
 report that had not read the extracted parasitics back, and placed 841 such
 cells.
+
+Data-pin slew
+~~~~~~~~~~~~~
+
+Every data pin keeps the cells' own transition limit (320 ps) at SS, TT and
+FF. The global-route step repairs slew on its wire estimates with a margin of
+15%, once before the timing repairs and once more after the repaired design
+has been routed again in full, since that pass takes some nets longer: in R15
+two-pin nets of 100 to 170 um from placement buffers read up to 557 ps at SS
+there, and nothing repaired them after it. Detailed routing can still move a
+net to another layer or a detour, so the routed ECO reads the extracted
+parasitics and buffers every net whose slew is over 90% of the limit, in the
+same session and incremental route as its hold cells. A pin that is still over
+the limit after that repair, which sizes its buffers on its own wire estimate,
+gets a buffer of its own halfway between it and its driver.
 
 RTL freeze
 ~~~~~~~~~~

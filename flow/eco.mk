@@ -12,8 +12,9 @@ ECO_ROUTE_END_ITERATION = 20
 # Extracted slews equal sign-off's (R15: 391.8 ps at place16345/A in both), so the slew repair
 # keeps a smaller margin than the global-route stage's estimate needs.
 ECO_SLEW_MARGIN = 10
+ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
 
-export ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION
+export ECO_SLEW_MARGIN ECO_SLEW_BUFFER ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION
 
 .PHONY: eco
 
@@ -24,7 +25,7 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route_extract.inputs $(LIBS) $(FAST_LIBS)
 	STEP=extract INPUT=$(BUILD)/5_route.odb SDC=constraints/func.sdc SPEF=$@ THREADS=$(THREADS) \
 	  $(OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/eco.tcl
 
-$(eval $(call inputs,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/common.sdc flow/eco.tcl flow/eco_swaps.py flow/extract.tcl $(BACKEND_LOAD),SETUP_MARGIN ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION FILL_CELLS))
+$(eval $(call inputs,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/common.sdc flow/eco.tcl flow/eco_swaps.py flow/extract.tcl $(BACKEND_LOAD),SETUP_MARGIN ECO_SLEW_MARGIN ECO_SLEW_BUFFER ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION FILL_CELLS))
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs $(LIBS) $(FAST_LIBS)
 	STEP=repair INPUT=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef SDC=constraints/func.sdc THREADS=$(THREADS) \
 	  SWAPS=$(BUILD)/5_3_eco.swaps $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl

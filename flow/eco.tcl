@@ -55,6 +55,23 @@ proc report_corners {stage} {
   }
 }
 
+# The pins over the slew limit, read from the checker's report.
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set report [open $file]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      close $report
+      utl::error FLW 8 "unread line in $file: $line"
+    }
+  }
+  close $report
+  return $pins
+}
+
 proc remove_wires {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -139,7 +156,29 @@ if {$slews_before} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   set_case_analysis 0 [get_ports scan_en]
-  puts "slew violations before the new route: $slews_before -> [sta::max_slew_violation_count]"
+  puts "slew violations after repair_design: $slews_before -> [sta::max_slew_violation_count]"
+
+  # repair_design sizes its buffering on its own wire estimate, which can read a long net
+  # within the limit where the extraction does not (R15: place17227/A, 109 um from a BUFx3,
+  # 353.5 ps extracted, 332.3 ps after the repair). A pin still over the limit gets a buffer of
+  # its own halfway between it and its driver.
+  set slew_buffers 0
+  foreach pin [slew_violators $reports/5_eco_slew_left.rpt] {
+    set load [sta::sta_to_db_pin [get_pins $pin]]
+    if {$load eq "NULL" || [set driver [[$load getNet] getFirstOutput]] eq "NULL"} {
+      utl::error FLW 7 "slew violation at $pin, which is not a cell input with a driving cell"
+    }
+    lassign [$load getAvgXY] ok load_x load_y
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set x [expr {($load_x + $driver_x) / 2000.0}]
+    set y [expr {($load_y + $driver_y) / 2000.0}]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    puts [format "slew buffer eco_slew_%d before %s at (%.1f, %.1f), driven by %s" $slew_buffers $pin $x $y \
+      [[$driver getInst] getName]]
+    incr slew_buffers
+  }
+  puts "slew violations before the new route: [sta::max_slew_violation_count], $slew_buffers buffers halfway"
 }
 
 # HOLD
