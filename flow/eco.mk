@@ -29,7 +29,11 @@ $(eval $(call inputs,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef constrai
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs $(LIBS) $(FAST_LIBS)
 	STEP=repair INPUT=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef SDC=constraints/func.sdc THREADS=$(THREADS) \
 	  SWAPS=$(BUILD)/5_3_eco.swaps $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
-	STEP=hold INPUT=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef SDC=constraints/func.sdc OUTPUT=$(BUILD)/5_3_hold.odb \
-	  THREADS=$(THREADS) $(OPENROAD) -log $(LOGS)/5_3_eco_hold.log flow/eco.tcl
+	rm -f $(BUILD)/5_3_hold.nets; touch $(BUILD)/5_3_hold.nets; \
+	for attempt in 1 2 3; do \
+	  STEP=hold INPUT=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef SDC=constraints/func.sdc OUTPUT=$(BUILD)/5_3_hold.odb \
+	    REROUTE_NETS=$(BUILD)/5_3_hold.nets THREADS=$(THREADS) $(OPENROAD) -log $(LOGS)/5_3_eco_hold_$$attempt.log flow/eco.tcl; \
+	  status=$$?; [ $$status -eq 3 ] || break; \
+	done; [ $$status -eq 0 ]
 	INPUT=$$(if [ -f $(BUILD)/5_3_hold.odb ]; then echo $(BUILD)/5_3_hold.odb; else echo $(BUILD)/5_route.odb; fi) \
 	  SWAPS=$(BUILD)/5_3_eco.swaps OUTPUT=$@ $(ODB_PYTHON) flow/eco_swaps.py

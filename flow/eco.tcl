@@ -253,6 +253,15 @@ foreach inst $changed {
     }
   }
 }
+# Nets on which an earlier session's router found a pin without access point.
+set reroute [open $::env(REROUTE_NETS)]
+foreach name [split [string trim [read $reroute]] \n] {
+  set net [$block findNet $name]
+  if {$name ne "" && $net ne "NULL" && [lsearch -exact $touched $net] < 0} {
+    lappend touched $net
+  }
+}
+close $reroute
 foreach net $touched {
   remove_wires $net
 }
@@ -266,27 +275,28 @@ check_placement -verbose
 
 # DETAILED ROUTE
 # On a routed database the router can stop with DRT-1231 on a pin of a net that no edit
-# touched. That net loses its wires as well, and the route is run again.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
+# touched. That net is written to REROUTE_NETS and the session stops; the stage then starts
+# a fresh session from the routed database, which takes that net's wires off with the
+# others. Run again in the same session, R16's route stuck at 475 violations for 20
+# iterations, where a first run clears them by its fourth.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1} message]
+set text [utl::teeStringEnd]
+if {$failed} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  incr attempts
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempts > 2} {
+  if {$message ne "DRT-1231" || ![llength $pins]} {
     utl::error FLW 6 "detailed route failed: $message"
   }
+  set file [open $::env(REROUTE_NETS) a]
   foreach {line pin} $pins {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    remove_wires $net
-    puts "wires removed from [$net getName] for $pin"
+    puts $file [$net getName]
+    puts "DRT-1231 at $pin: [$net getName] loses its wires in the next session"
   }
+  close $file
+  exit 3
 }
 set drc [open $reports/5_eco_drc.rpt]
 set violations [regexp -all {violation type} [read $drc]]
