@@ -65,8 +65,8 @@ Hand-off views
 into ``build/rpdcch/views``. ``make handoff`` copies the abstract and both
 timing models into ``views/``, where they are committed, and sign-off checks
 that the committed copies equal the ones just built (Liberty within 1% or
-0.5 ps). The views in ``views/`` come from R15, the routed run of the flow at
-commit ``f79a099``.
+0.5 ps). The views in ``views/`` come from R16, the routed run of the flow at
+commit ``f0d2a31``.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +124,8 @@ FF). The chip brings its own drivers and loads.
 
 Note that the models carry no OCV derate and no clock uncertainty. Setup and
 hold are scalars, taken with an ideal edge at the port. Clock-to-output is a
-table over the load on the port. ``clk`` has a clock-tree path of 171 to
-326 ps at SS and 111 to 222 ps at FF, which the chip's clock tree balancing
+table over the load on the port. ``clk`` has a clock-tree path of 174 to
+307 ps at SS and 114 to 201 ps at FF (R16's models), which the chip's clock tree balancing
 should use. The models are of mode ``func``. Scan shift is handed over as its
 SDC only.
 
@@ -135,32 +135,32 @@ Two runs gave byte-identical models, with 2 and with 4 threads.
 session, with the same constraints and the 10 fF load, and sets the figures
 beside those of the models. Setup and hold are taken back to the port as
 checks against the ``clk`` pin, the worst over every bit and both edges. From
-R15:
+R16:
 
 ======  ===============  ===============  =======  ======  ===========  ==========
 corner  port             figure           Liberty  routed  routed, OCV  difference
 ======  ===============  ===============  =======  ======  ===========  ==========
-SS      ``tone_data``    setup            16.2     16.1    36.9         -20.8
-SS      ``tone_data``    hold             122.1    122.1   137.8        -15.7
-SS      ``est_data``     setup            -37.3    -37.3   -19.3        -18.0
-SS      ``est_data``     hold             110.8    110.8   127.5        -16.7
-SS      ``slot_valid``   setup            20.0     20.0    40.8         -20.8
-SS      ``slot_valid``   hold             48.9     48.9    68.1         -19.2
-SS      ``res_data``     clock to output  376.2    376.2   395.0        -18.8
-SS      ``pt_out_data``  clock to output  405.7    405.7   426.0        -20.3
-FF      ``tone_data``    setup            -27.9    -27.9   -15.7        -12.2
-FF      ``tone_data``    hold             96.8     96.8    107.3        -10.5
-FF      ``est_data``     setup            -51.7    -51.7   -41.1        -10.6
-FF      ``est_data``     hold             93.0     93.0    104.1        -11.1
-FF      ``slot_valid``   setup            -25.8    -25.8   -13.6        -12.2
-FF      ``slot_valid``   hold             52.8     52.8    64.7         -11.9
-FF      ``res_data``     clock to output  234.7    234.7   246.4        -11.7
-FF      ``pt_out_data``  clock to output  250.1    250.1   262.6        -12.5
+SS      ``tone_data``    setup            14.0     14.0    35.0         -21.0
+SS      ``tone_data``    hold             126.5    126.5   142.5        -16.0
+SS      ``est_data``     setup            32.3     32.2    54.5         -22.3
+SS      ``est_data``     hold             113.2    113.2   130.1        -16.9
+SS      ``slot_valid``   setup            13.9     13.9    34.9         -21.0
+SS      ``slot_valid``   hold             55.1     55.1    74.5         -19.4
+SS      ``res_data``     clock to output  376.4    376.4   395.2        -18.8
+SS      ``pt_out_data``  clock to output  403.1    403.1   423.2        -20.1
+FF      ``tone_data``    setup            -29.5    -29.5   -17.1        -12.3
+FF      ``tone_data``    hold             100.1    100.1   110.7        -10.6
+FF      ``est_data``     setup            -22.5    -22.5   -9.4         -13.1
+FF      ``est_data``     hold             94.8     94.8    106.0        -11.2
+FF      ``slot_valid``   setup            -30.0    -30.0   -17.7        -12.3
+FF      ``slot_valid``   hold             57.1     57.0    69.2         -12.1
+FF      ``res_data``     clock to output  234.8    234.8   246.5        -11.7
+FF      ``pt_out_data``  clock to output  248.3    248.3   260.7        -12.4
 ======  ===============  ===============  =======  ======  ===========  ==========
 
 All figures are in ps. "routed" is the block without derates and "routed,
 OCV" with the 5% derates of sign-off (10% on the SRAMs). Without derates the
-models equal the routed block within 0.1 ps. With them the block needs 10 to
-21 ps more than its models state, so the chip must apply its own OCV derate to
+models equal the routed block within 0.1 ps. With them the block needs 10.6
+to 22.3 ps more than its models state, so the chip must apply its own OCV derate to
 the block's arcs or keep that much margin at these ports. The SRAMs have a
 typical view only, so every arc through an SRAM is an estimate.

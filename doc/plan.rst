@@ -577,9 +577,9 @@ registers its 16 first-stage winners in the cycle after the last step, so the
 next job can overwrite the metrics at once. The metric bound holds: spread at
 most ``6 x 189 = 1,134``, plus one branch metric 1,323, inside 2,047.
 
-From the routed timing of R15 (``make review-paths``), the recursion's 768
+From the routed timing of R16 (``make review-paths``), the recursion's 768
 metric registers form 18,432 timed register pairs with no exception. Its worst
-setup slack is +22.9 ps at SS and its worst hold slack +32.0 ps at FF.
+setup slack is +16.4 ps at SS and its worst hold slack +31.7 ps at FF.
 
 Floorplan
 ~~~~~~~~~
@@ -677,7 +677,8 @@ carries cells under or over a macro has its vias to M5 like any other row.
 With the grid's halo at 2 um the M5 straps ended 5 nm short of the VDD rail
 under the estimate store, and that rail was fed along M1 and M2 from beyond
 the macro's ends: 3.25% of drop at a clock buffer there in R15, against 0.8%
-one row lower. Beside a macro's pin edge the halo stays 2 um, so no strap
+one row lower. In R16 that buffer sees 1.32%, and the worst drop on VDD is
+2.59% at a soft buffer's SRAM. Beside a macro's pin edge the halo stays 2 um, so no strap
 crosses the pin access.
 
 Threshold voltages

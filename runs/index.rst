@@ -98,3 +98,13 @@ cells plus macros.
      - 0 (router), drc passed
      - 21,343
      - ``r15_tree_hold.rst``
+   * - R16
+     - f0d2a31
+     - final, routed ECO with slew buffers and hold cells, full sign-off, release 1.0
+     - +3.0
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 21,354
+     - ``r16_grid_slew.rst``
