@@ -14,7 +14,12 @@ the flow.
    make signoff SIGNOFF_ARGS=--record           own checks, then signoff run --record
    signoff run signoff/rpdcch.toml --release    the release bars
 
-RELEASE_VERDICT
+Both passed. ``make signoff`` gave ``SIGNOFF PASS rpdcch: 30 passed; not
+applicable: frozen, antenna, levels, record`` with every own check passing,
+and the release run gave ``SIGNOFF PASS rpdcch: 31 passed; not applicable:
+frozen, antenna, levels``, with all 27 planted faults failing their checks
+(the four that need a routed database included) and the figures equal to the
+record.
 
 What is signed off
 ------------------

@@ -174,8 +174,11 @@ timing reports:
 
 The own checks ``four-state``, ``scan-shift``, ``port-clock``,
 ``review-paths``, ``vt-mix`` (SLVT 3.0%) and ``outline`` (51.8%) pass. Faults:
-23 of 23 planted faults failed their checks in this run; the four that are
-planted only at a release ran in the release run (``doc/release.rst``).
+23 of 23 planted faults failed their checks in this run. The release run
+(``signoff run signoff/rpdcch.toml --release`` at the same commit, its own
+output folder) gave ``SIGNOFF PASS rpdcch: 31 passed``: all 27 faults,
+the four planted only at a release included, and the figures equal to the
+record.
 
 Noticed and left
 ----------------
