@@ -16,7 +16,9 @@ an empty build folder, and `make signoff SIGNOFF_ARGS=--record` gave
 SIGNOFF PASS with every own check passing and `signoff/pending` empty: setup
 and hold are met at SS, TT and FF in modes `func` and `shift`, every data pin
 is within its slew limit, the static drop is within 3% on both rails, and
-every functional, layout and equivalence check passes. The RTL is frozen
+every functional, layout and equivalence check passes. The release run
+(`signoff run signoff/rpdcch.toml --release`) then passed too, with all 27
+planted faults failing their checks. The RTL is frozen
 (`doc/plan.rst`, RTL freeze) with a die of 237.168 x 159.840 um (37,909 um2).
 
 ## Targets and results
