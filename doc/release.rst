@@ -1,8 +1,7 @@
 Release 1.0
 ===========
 
-Version 1.0 of Harwich-RPDCCH is the commit that adds this document, tagged
-``v1.0``. Its layout is that of run R16 (``runs/r16_grid_slew.rst``), routed
+Version 1.0 of Harwich-RPDCCH is the commit tagged ``v1.0``. Its layout is that of run R16 (``runs/r16_grid_slew.rst``), routed
 by the flow of commit ``f0d2a31`` from a clean checkout with an empty build
 folder. Its sign-off ran at commit ``b3562c8``, which adds the hand-off views
 and the layout pictures that the build wrote; the commits after it add only
