@@ -729,9 +729,25 @@ SRAM input hold
 ~~~~~~~~~~~~~~~
 
 Every SRAM input needs 50 ps of hold in the macros' views, which are typical
-only. At SS the memories' internal delays are about 1.4 times the typical
-ones, so the requirement there would be about 70 ps, and the views understate
-it by about 20 ps. At FF they overstate it. Hold repair gives every register
+only. We scale that requirement by the ratio of the kit's own sequential
+delays between corners, since a memory's input latch is built from the same
+devices. The clock-to-output delay of the LVT flop (DFFHQNx1, middle of its
+table) is 50.9 ps at TT, 71.4 ps at SS and 38.1 ps at FF, ratios of 1.40 and
+0.75.
+
+=======  =====  ===========================  ===========================
+corner   ratio  requirement, scaled from 50  view against the scaled one
+=======  =====  ===========================  ===========================
+SS       1.40   70 ps                        20 ps short
+FF       0.75   37.5 ps                      12.5 ps over
+=======  =====  ===========================  ===========================
+
+At SS the views understate the requirement by about 20 ps, so the SRAM inputs
+need a guard band there. At FF they overstate it by about 12 ps, so a hold
+slack read at FF against the view already holds that much in hand, and the
+fast corner needs no guard band of its own. The flow still gives every SRAM
+input the 20 ps guard band against the worse of the two corners, which costs
+nothing where the fast corner is the worse. Hold repair gives every register
 and SRAM input a margin of 10 ps at both corners after the tree and 20 ps at
 global route, where R14 lost 17 ps between the repair and the routed result.
 At global route each SRAM input whose hold slack is still under the 20 ps

@@ -53,6 +53,7 @@ export SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT TREE_DISPLACEME
 export ROUTING_ADJUSTMENTS SKEW_INPUT_SLACK SKEW_PARENT_SLEW MACRO_HOLD_MARGIN MACRO_HOLD_CELL ANTENNA_ITERATIONS ROUTE_END_ITERATION FILL_CELLS
 
 BACKEND_LOAD := flow/checks.tcl
+ROUTE_LOAD := $(BACKEND_LOAD) flow/checkpoint.tcl
 
 .PHONY: cts route final views handoff compare-views
 
@@ -72,11 +73,11 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs $(LIBS) $(FAST_LIBS)
 	STEP=shift INPUT=$(BUILD)/4_1_tree.odb SDC=constraints/shift.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/4_2_shift_hold.log flow/cts.tcl
 
 # ROUTING
-$(eval $(call inputs,5_1_global,$(BUILD)/4_cts.odb constraints/func.sdc constraints/common.sdc flow/route.tcl $(BACKEND_LOAD),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS SKEW_INPUT_SLACK SKEW_PARENT_SLEW MACRO_HOLD_MARGIN MACRO_HOLD_CELL SETUP_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN HOLD_BUFFER_PERCENT ANTENNA_ITERATIONS FILL_CELLS))
+$(eval $(call inputs,5_1_global,$(BUILD)/4_cts.odb constraints/func.sdc constraints/common.sdc flow/route.tcl $(ROUTE_LOAD),MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS SKEW_INPUT_SLACK SKEW_PARENT_SLEW MACRO_HOLD_MARGIN MACRO_HOLD_CELL SETUP_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN HOLD_BUFFER_PERCENT ANTENNA_ITERATIONS FILL_CELLS))
 $(BUILD)/5_1_global.odb: $(BUILD)/5_1_global.inputs $(LIBS) $(FAST_LIBS)
 	STEP=global INPUT=$(BUILD)/4_cts.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/5_1_global.log flow/route.tcl
 
-$(eval $(call inputs,5_route,$(BUILD)/5_1_global.odb constraints/func.sdc constraints/common.sdc flow/route.tcl $(BACKEND_LOAD),ROUTE_END_ITERATION))
+$(eval $(call inputs,5_route,$(BUILD)/5_1_global.odb constraints/func.sdc constraints/common.sdc flow/route.tcl $(ROUTE_LOAD),ROUTE_END_ITERATION))
 $(BUILD)/5_route.odb: $(BUILD)/5_route.inputs $(LIBS) $(FAST_LIBS)
 	STEP=detail INPUT=$(BUILD)/5_1_global.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/5_2_detail.log flow/route.tcl
 

@@ -20,6 +20,7 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 source flow/checks.tcl
+source flow/checkpoint.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -45,6 +46,7 @@ if {$::env(STEP) eq "global"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -congestion_iterations 100 -congestion_report_file $reports/5_congestion.rpt -resistance_aware -verbose
+  checkpoint global_route 1
 
   estimate_parasitics -global_routing
   report_corners global_route
@@ -57,6 +59,7 @@ if {$::env(STEP) eq "global"} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(SLEW_MARGIN)
   set_case_analysis 0 [get_ports scan_en]
+  checkpoint repair_design
 
   # USEFUL SKEW
   # A register that launches a failing path, but has room on its own inputs, is clocked from
@@ -102,9 +105,12 @@ if {$::env(STEP) eq "global"} {
     puts "[$inst getName] clocked from [$parent getName], input slack [format %.1f $input_slack]"
   }
   puts "registers clocked earlier: [llength $moved]"
+  checkpoint useful_skew
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+  checkpoint repair_setup
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  checkpoint repair_hold
 
   # SRAM INPUT HOLD
   # The SRAMs have a typical view only, which understates their 50 ps hold requirement at SS
@@ -120,11 +126,14 @@ if {$::env(STEP) eq "global"} {
   }
   puts "SRAM inputs given a hold cell: $macro_holds"
   detailed_placement
+  checkpoint sram_hold_placed
   global_route -end_incremental -allow_congestion
+  checkpoint repair_routed 1
 
   # The incremental pass leaves the overflow around the legalised hold buffers, so the
   # repaired design is routed again in full.
   global_route -congestion_iterations 100 -congestion_report_file $reports/5_congestion_repaired.rpt -resistance_aware -verbose
+  checkpoint reroute 1
   estimate_parasitics -global_routing
   report_corners repaired
 
@@ -139,6 +148,7 @@ if {$::env(STEP) eq "global"} {
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   global_route -end_incremental -allow_congestion
+  checkpoint slew_repair 1
   estimate_parasitics -global_routing
   report_corners slew_repaired
 
@@ -148,16 +158,19 @@ if {$::env(STEP) eq "global"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_size_down
   report_corners swapped
+  checkpoint vt_swap
 
   # ANTENNAS
   repair_antennas -iterations $::env(ANTENNA_ITERATIONS)
   check_antennas -report_file $reports/5_antenna_global.rpt
+  checkpoint antennas 1
 
   # FILL AND DECAP
   # Placed ahead of detailed routing, so the router sees their rails and no spacing to a wire is broken.
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+  checkpoint fill
 
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_global_setup.rpt
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_global_hold.rpt
@@ -165,6 +178,7 @@ if {$::env(STEP) eq "global"} {
 } else {
   # DETAILED ROUTE
   detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  checkpoint detailed_route
   check_antennas -report_file $reports/5_antenna.rpt
   check_supplies
 }
