@@ -87,13 +87,16 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.inputs $(LIBS) $(FAST_LIBS)
 	INPUT=$(BUILD)/5_3_eco.odb SDC=constraints/func.sdc OUTPUT=$@ $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
 
 # HAND-OFF VIEWS
-# The timing models are written from the views constraints, one corner a session. The SDC of
-# each mode is written as the session read it, with the reference pins resolved. The GDS,
-# netlist and SPEF of the final stage are linked in, so that the folder holds every view.
-$(VIEWS)/$(TOP).%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl constraints/views.sdc constraints/func.sdc constraints/common.sdc $(LIBS) $(FAST_LIBS) | $(LOGS)
+# The timing models are written from the views constraints, one corner a session, and their arcs
+# are then moved by what the OCV derates add at each pin. The SDC of each mode is written as the
+# session read it, with the reference pins resolved. The GDS, netlist and SPEF of the final stage
+# are linked in, so that the folder holds every view.
+$(VIEWS)/$(TOP).%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl scripts/ocv_model.py constraints/views.sdc constraints/func.sdc constraints/common.sdc $(LIBS) $(FAST_LIBS) | $(LOGS) $(REPORTS)
 	mkdir -p $(VIEWS)
 	VIEW=lib CORNER=$* INPUT=$< SDC=constraints/views.sdc SPEF=$(BUILD)/6_final.spef VIEWS=$(VIEWS) \
+	  MODEL=$(REPORTS)/7_views_$*_underated.lib FIGURES=$(REPORTS)/7_views_$*_ocv.tsv \
 	  $(OPENROAD) -log $(LOGS)/7_views_$*.log flow/views.tcl
+	$(PYTHON) scripts/ocv_model.py apply $(REPORTS)/7_views_$*_underated.lib $(REPORTS)/7_views_$*_ocv.tsv $@
 
 $(VIEWS)/$(TOP).%.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl constraints/%.sdc constraints/common.sdc $(LIBS) | $(LOGS)
 	mkdir -p $(VIEWS)
@@ -121,7 +124,8 @@ views/%: $(VIEWS)/%
 	cp $< $@
 
 # Liberty and routed timing at the same ports, one corner a session, at the output load of mode func.
-compare-views: $(foreach corner,slow fast,$(VIEWS)/$(TOP).$(corner).lib) flow/compare_views.tcl scripts/compare_views.py | $(REPORTS)
+# A model figure more than 0.5 ps under the block's derated timing fails.
+compare-views: $(foreach corner,slow fast,$(VIEWS)/$(TOP).$(corner).lib) flow/compare_views.tcl scripts/compare_views.py scripts/ocv_model.py | $(REPORTS)
 	@load=$$(sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' constraints/common.sdc); \
 	test -n "$$load" || { echo "compare-views: no set_load on all outputs in constraints/common.sdc"; exit 1; }; \
 	for corner in slow fast; do \
@@ -130,6 +134,7 @@ compare-views: $(foreach corner,slow fast,$(VIEWS)/$(TOP).$(corner).lib) flow/co
 	done; \
 	$(PYTHON) scripts/compare_views.py $(VIEWS)/$(TOP) $(REPORTS)/compare_views $$load > $(REPORTS)/compare_views.rst
 	@cat $(REPORTS)/compare_views.rst
+	@$(PYTHON) scripts/ocv_model.py check --limit 0.5 $(REPORTS)/compare_views.rst
 
 # The layer map finds its LEFs relative to the DEF, so it is written beside it.
 $(BUILD)/klayout.lyt: $(LAYER_MAP)

@@ -21,10 +21,9 @@ set_load $::env(LOAD) [all_outputs]
 # uncertainty nor pessimism removal through the reference pin is counted here.
 set_clock_uncertainty 0 [all_clocks]
 sta::set_crpr_enabled 0
-set period [get_property [get_clocks clk] period]
 
 # PORT FIGURES
-# Setup and hold are taken back to the port, as a model check against the clk pin.
+# Setup and hold are taken back to the port, as a model check against the clock pin.
 proc worst {direction ports delay} {
   set found {}
   foreach end [find_timing_paths $direction [get_ports $ports] -path_delay $delay -group_path_count 1] {
@@ -48,17 +47,18 @@ proc port_arrival {end} {
   error "no arrival at $start"
 }
 
-# Each search frees the path ends of the one before, so a figure is taken at once.
+# Each search frees the path ends of the one before, so a figure is taken at once. One port
+# class of each interface and clock is compared.
 proc figures {} {
-  global period
   set found {}
-  foreach ports {tone_data[*] est_data[*] slot_valid} {
+  foreach ports {tone_data[*] est_data[*] slot_valid pt_in_data[*] res_ready apb_wdata[*]} {
     set end [worst -from $ports max]
+    set period [get_property [get_property $end endpoint_clock] period]
     lappend found [list $ports setup [expr {$period - [get_property $end slack] - [port_arrival $end]}]]
     set end [worst -from $ports min]
     lappend found [list $ports hold [expr {[port_arrival $end] - [get_property $end slack]}]]
   }
-  foreach ports {res_data[*] pt_out_data[*]} {
+  foreach ports {res_data[*] pt_out_data[*] tone_ready apb_rdata[*]} {
     set end [worst -to $ports max]
     lappend found [list $ports clock_to_output [get_property [lindex [get_property $end points] end] arrival]]
   }
