@@ -337,8 +337,8 @@ if {$::env(STEP) eq "tree"} {
 # LEGALIZATION
 # Repair buffers can fill the 6 um pin channel beside the estimate store, where the
 # legalizer's default reach (500 sites, 100 rows) left 17 cells with no site.
+# No optimize_mirroring, as in detailed placement.
 detailed_placement -max_displacement $::env(TREE_DISPLACEMENT)
-optimize_mirroring
 check_placement -verbose
 check_supplies
 

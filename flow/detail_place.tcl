@@ -29,8 +29,9 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 repair_design
 global_connect
+# No optimize_mirroring: on a tie its choice follows the checkout's path (R17), and the
+# legalizer sets every cell back to its row's orientation before global routing.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_supplies
 
