@@ -13,8 +13,13 @@ ECO_ROUTE_END_ITERATION = 20
 # keeps a smaller margin than the global-route stage's estimate needs.
 ECO_SLEW_MARGIN = 10
 ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+# A register captured later needs this much setup on its outputs and hold on its input, before
+# the delay cell (45 to 55 ps at SS, 25 to 30 ps at FF, on one clock pin) takes its share.
+ECO_SKEW_CELL = HB3xp67_ASAP7_75t_L
+ECO_SKEW_OUTPUT_ROOM = 100
+ECO_SKEW_HOLD_ROOM = 70
 
-export ECO_SLEW_MARGIN ECO_SLEW_BUFFER ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION
+export ECO_SLEW_MARGIN ECO_SLEW_BUFFER ECO_SKEW_CELL ECO_SKEW_OUTPUT_ROOM ECO_SKEW_HOLD_ROOM ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION
 
 .PHONY: eco
 
@@ -25,7 +30,7 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route_extract.inputs $(LIBS) $(FAST_LIBS)
 	STEP=extract INPUT=$(BUILD)/5_route.odb SDC=constraints/func.sdc SPEF=$@ THREADS=$(THREADS) \
 	  $(OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/eco.tcl
 
-$(eval $(call inputs,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/common.sdc flow/eco.tcl flow/eco_swaps.py flow/extract.tcl $(BACKEND_LOAD),SETUP_MARGIN ECO_SLEW_MARGIN ECO_SLEW_BUFFER ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION FILL_CELLS))
+$(eval $(call inputs,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/common.sdc flow/eco.tcl flow/eco_swaps.py flow/extract.tcl $(BACKEND_LOAD),SETUP_MARGIN ECO_SLEW_MARGIN ECO_SLEW_BUFFER ECO_SKEW_CELL ECO_SKEW_OUTPUT_ROOM ECO_SKEW_HOLD_ROOM ECO_HOLD_MARGIN ECO_HOLD_SIBLING_MARGIN ECO_HOLD_SETUP_ROOM ECO_HOLD_CELLS ECO_HOLD_CELL ECO_ROUTE_END_ITERATION FILL_CELLS))
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs $(LIBS) $(FAST_LIBS)
 	STEP=repair INPUT=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef SDC=constraints/func.sdc THREADS=$(THREADS) \
 	  SWAPS=$(BUILD)/5_3_eco.swaps $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl

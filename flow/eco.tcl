@@ -134,7 +134,7 @@ if {$::env(STEP) eq "repair"} {
 # database only when it adds cells: buffers where the extracted slew breaks the limit, and hold
 # cells where hold is missed.
 set add_holds [expr {$hold_before < 0 && $::env(ECO_HOLD_CELLS)}]
-if {!$add_holds && !$slews_before} {
+if {!$add_holds && !$slews_before && $setup_before >= 0} {
   puts [format "eco FF hold %.2f ps, no slew violation, no cells added" $hold_before]
   exit
 }
@@ -179,6 +179,50 @@ if {$slews_before} {
     incr slew_buffers
   }
   puts "slew violations before the new route: [sta::max_slew_violation_count], $slew_buffers buffers halfway"
+}
+
+# CAPTURE SKEW
+# An endpoint that still misses setup at SS is captured later, by a delay cell on its register's
+# clock pin, where the register has room on its own outputs and on its input's hold. Threshold
+# swaps cannot help where the path is SLVT already: in R17 the ten failing endpoints were
+# product_rows registers, captured 63 ps before their launching product registers, each with at
+# least 129 ps of setup on its outputs and 82 ps of hold on its input. The hold repair below
+# sees the later clock.
+set skews 0
+if {$setup_before < 0} {
+  unset_dont_use [get_lib_cells */$::env(ECO_SKEW_CELL)]
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $ends {
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    set hold [get_property $pin slack_min]
+    if {$clock_pin eq "" || ![string is double -strict $hold] || $hold < $::env(ECO_SKEW_HOLD_ROOM)} {
+      puts "$name kept on its clock, no clock pin or [format %.1f $hold] ps of hold"
+      continue
+    }
+    set room 1e30
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack] && $slack < $room} {
+        set room $slack
+      }
+    }
+    if {$room < $::env(ECO_SKEW_OUTPUT_ROOM)} {
+      puts "$name kept on its clock, [format %.1f $room] ps on its outputs"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] ok x y
+    insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -load_pins $clock_pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_skew_$skews -net_name eco_skew_net_$skews
+    puts [format "skew cell eco_skew_%d before %s, %.1f ps on its outputs, %.1f ps of hold" $skews [get_full_name $clock_pin] $room $hold]
+    incr skews
+  }
+  puts "registers captured later: $skews"
+  report_corners skewed
 }
 
 # HOLD
