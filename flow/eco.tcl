@@ -223,6 +223,9 @@ if {$setup_before < 0} {
   }
   puts "registers captured later: $skews"
   report_corners skewed
+  report_checks -path_delay min -scene fast -fields {slew cap} -digits 2 > $reports/5_eco_hold_skewed.rpt
+  report_checks -path_delay min -scene slow -fields {slew cap} -digits 2 > $reports/5_eco_hold_skewed_slow.rpt
+  set add_holds [expr {$::env(ECO_HOLD_CELLS) && ($add_holds || [worst fast min] < 0)}]
 }
 
 # HOLD
