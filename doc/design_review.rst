@@ -224,7 +224,7 @@ Several cases were worked through and hold:
      - medium
      - The tree step connects the gate's clock pin to the net above the chosen leaf buffer but leaves the gate where global placement put it, by its macro. The leaf is chosen by its distance from the SRAM clock pin, and the logged "clocked beside" distance is that one. The trunk therefore gets a branch of about that length, although its slew at the leaf buffers is what the useful-skew step limits to 45 ps at SS. The plain buffer that the gate replaces was placed half way to the macro. SRAM clock arrival against the leaf's registers, and with it the SRAM input hold and the read paths out of ``rd_out``, is not known.
      - Place each SRAM gate beside its leaf buffer, or half way as the buffer was, and log its arrival against the leaf.
-     - Open. R16: the SRAM clocks arrive 17 to 38 ps after the mean register clock at FF (own check ``port-clock``, survivor banks latest; 17 to 42 ps in R15), clock slew passes, and hold is met at every corner in both modes (+6.8 ps at FF), with two ECO hold cells on estimate-store inputs. In R14 the estimate store came 55 ps late, because the tree had put the buffer above its leaves 47 um away. The gate is still not moved.
+     - Open. R17: the SRAM clocks arrive 18 to 42 ps after the mean register clock at FF (own check ``port-clock``, survivor banks latest; 17 to 38 ps in R16), clock slew passes, and hold is met at every corner in both modes (+5.4 ps at FF, on an estimate-store input), with two ECO hold cells on estimate-store inputs. In R14 the estimate store came 55 ps late, because the tree had put the buffer above its leaves 47 um away. The gate is still not moved.
    * - CG-4
      - medium
      - The M7 pitch alone left 48 mV on VDD at the soft buffers against 21 mV, so the gates must remove more than half of what remains, and no run shows it. Of a soft buffer's 7.2 mW, 6.05 mW is clock (1.345 pJ on each of two edges of two clocks at 1.125 GHz). At the stated 38% and 10% enables that becomes 1.45 mW, and the buffer draws about 2.6 mW. If the drop scaled with the buffers' current alone it would be about 17 mV, with 4 mV of margin. The share of the neighbouring logic and straps is not known.

@@ -65,8 +65,8 @@ Hand-off views
 into ``build/rpdcch/views``. ``make handoff`` copies the abstract and both
 timing models into ``views/``, where they are committed, and sign-off checks
 that the committed copies equal the ones just built (Liberty within 1% or
-0.5 ps). The views in ``views/`` come from R16, the routed run of the flow at
-commit ``f0d2a31``.
+0.5 ps). The views in ``views/`` come from R17, the routed run of the flow at
+commit ``1ee72da``.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +161,10 @@ corners at once on 2 threads each and one with 4 threads.
 
 Setup and hold are scalars, taken with an ideal edge at the port. Clock to
 output is a table over the load on the port. The models carry no clock
-uncertainty. ``clk`` has a clock-tree path of 174 to 307 ps at SS and 114 to
-201 ps at FF (R16's models), which the chip's clock tree balancing should use.
+uncertainty. ``clk`` has a clock-tree path of 172 to 361 ps at SS and 112 to
+230 ps at FF (R17's models), which the chip's clock tree balancing should use.
+The longest paths are those of the ten product-row registers that the routed
+ECO clocks later.
 The models are of mode ``func``. Scan shift is handed over as its SDC only.
 
 Hold at the outputs
@@ -175,10 +177,10 @@ models give the late figure, so the early derate cannot be carried at the
 outputs. The chip must add the margin below to the hold requirement of every
 register that one of these outputs feeds. Part of it is there without
 derates, where an output is reached from several registers over paths of
-different length (15 ps on ``res_data`` at FF), which the earlier models hid
+different length (15 ps on ``res_data`` at FF in R16), which the earlier models hid
 as well.
 
-.. list-table:: Earliest output under OCV, ahead of the model's clock to output (ps)
+.. list-table:: Earliest output under OCV, ahead of the model's clock to output (ps, R17)
    :header-rows: 1
 
    * - output
@@ -187,50 +189,50 @@ as well.
      - SS, 1.44 fF
      - SS, 92.16 fF
    * - ``apb_rdata``
-     - 19.1
-     - 29.3
-     - 34.2
-     - 57.0
+     - 18.8
+     - 28.9
+     - 33.7
+     - 56.5
    * - ``apb_ready``
-     - 15.6
-     - 26.1
+     - 15.7
+     - 26.2
      - 27.9
-     - 51.0
+     - 51.1
    * - ``apb_slverr``
-     - 14.8
-     - 25.3
-     - 26.7
-     - 49.8
+     - 14.9
+     - 25.4
+     - 26.8
+     - 49.9
    * - ``est_ready``
-     - 58.1
-     - 68.7
-     - 91.8
-     - 115.4
+     - 58.4
+     - 69.0
+     - 91.9
+     - 115.5
    * - ``pt_out_data``
      - 36.2
      - 46.7
      - 57.2
      - 80.1
    * - ``res_data``
-     - 37.1
-     - 47.6
-     - 59.0
-     - 82.2
+     - 37.3
+     - 47.8
+     - 59.1
+     - 82.3
    * - ``res_valid``
-     - 35.9
-     - 46.4
-     - 59.9
-     - 83.1
+     - 35.7
+     - 46.2
+     - 59.7
+     - 82.9
    * - ``scan_out``
-     - 40.9
-     - 51.1
-     - 67.0
-     - 90.4
+     - 41.0
+     - 51.2
+     - 67.2
+     - 90.7
    * - ``tone_ready``
-     - 40.8
-     - 51.0
-     - 72.6
-     - 92.1
+     - 41.9
+     - 52.0
+     - 73.6
+     - 93.1
 
 Comparison with the block
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -241,43 +243,44 @@ interface and clock, one corner a session, with the same constraints and the
 are taken back to the port as checks against the clock pin, the worst over
 every bit and both edges. The target fails when a model figure lies more than
 0.5 ps under the derated block. On the models as ``write_timing_model`` writes
-them it failed at all 32 figures, by 4.4 to 24.8 ps. From R16's database:
+them it failed at all 32 figures, by 4.4 to 24.8 ps (R16's database). From
+R17's database:
 
 ======  ===============  ===============  =======  ======  ===========  ==========
 corner  port             figure           Liberty  routed  routed, OCV  difference
 ======  ===============  ===============  =======  ======  ===========  ==========
-SS      ``tone_data``    setup            35.0     14.0    35.0         +0.0
-SS      ``tone_data``    hold             142.5    126.5   142.5        +0.0
-SS      ``est_data``     setup            54.5     32.2    54.5         +0.0
-SS      ``est_data``     hold             130.1    113.2   130.1        +0.0
-SS      ``slot_valid``   setup            34.9     13.9    34.9         +0.0
-SS      ``slot_valid``   hold             74.5     55.1    74.5         +0.0
-SS      ``pt_in_data``   setup            69.4     44.8    69.4         -0.0
-SS      ``pt_in_data``   hold             129.3    110.4   129.3        +0.0
-SS      ``res_ready``    setup            90.5     65.7    90.5         -0.0
-SS      ``res_ready``    hold             123.9    105.6   123.8        +0.0
-SS      ``apb_wdata``    setup            105.2    95.2    105.2        +0.0
-SS      ``apb_wdata``    hold             6.7      -0.4    6.7          +0.0
-SS      ``res_data``     clock to output  395.3    376.4   395.2        +0.0
-SS      ``pt_out_data``  clock to output  423.2    403.1   423.2        +0.0
-SS      ``tone_ready``   clock to output  442.1    421.0   442.0        +0.1
-SS      ``apb_rdata``    clock to output  261.3    248.9   261.3        +0.0
-FF      ``tone_data``    setup            -17.2    -29.5   -17.1        -0.0
-FF      ``tone_data``    hold             110.7    100.1   110.7        +0.0
-FF      ``est_data``     setup            -9.4     -22.5   -9.4         +0.0
-FF      ``est_data``     hold             106.0    94.8    106.0        +0.0
-FF      ``slot_valid``   setup            -17.7    -30.0   -17.7        +0.0
-FF      ``slot_valid``   hold             69.2     57.0    69.2         +0.0
-FF      ``pt_in_data``   setup            -9.0     -23.6   -9.0         +0.0
-FF      ``pt_in_data``   hold             109.6    97.2    109.6        +0.0
-FF      ``res_ready``    setup            55.3     38.4    55.3         +0.0
-FF      ``res_ready``    hold             102.1    90.7    102.1        +0.0
-FF      ``apb_wdata``    setup            44.4     38.7    44.4         +0.0
-FF      ``apb_wdata``    hold             15.2     10.8    15.2         +0.0
-FF      ``res_data``     clock to output  246.5    234.8   246.5        +0.0
-FF      ``pt_out_data``  clock to output  260.7    248.3   260.7        +0.0
-FF      ``tone_ready``   clock to output  265.4    252.7   265.3        +0.1
-FF      ``apb_rdata``    clock to output  143.9    137.0   143.9        +0.0
+SS      ``tone_data``    setup            41.6     20.8    41.5         +0.0
+SS      ``tone_data``    hold             138.2    122.5   138.2        +0.0
+SS      ``est_data``     setup            -17.3    -35.2   -17.3        +0.0
+SS      ``est_data``     hold             128.5    111.8   128.5        +0.0
+SS      ``slot_valid``   setup            36.6     15.9    36.6         +0.0
+SS      ``slot_valid``   hold             72.6     53.5    72.6         -0.0
+SS      ``pt_in_data``   setup            74.9     50.4    74.8         +0.0
+SS      ``pt_in_data``   hold             122.6    104.0   122.6        +0.0
+SS      ``res_ready``    setup            96.2     71.0    96.2         +0.0
+SS      ``res_ready``    hold             119.0    100.5   119.0        +0.0
+SS      ``apb_wdata``    setup            101.7    91.9    101.7        +0.0
+SS      ``apb_wdata``    hold             7.6      0.6     7.7          -0.0
+SS      ``res_data``     clock to output  394.9    376.1   394.9        +0.0
+SS      ``pt_out_data``  clock to output  425.5    405.2   425.5        +0.0
+SS      ``tone_ready``   clock to output  442.8    421.6   442.7        +0.1
+SS      ``apb_rdata``    clock to output  256.0    243.8   256.0        +0.0
+FF      ``tone_data``    setup            -12.7    -24.8   -12.7        +0.0
+FF      ``tone_data``    hold             107.5    97.1    107.5        +0.0
+FF      ``est_data``     setup            -39.8    -50.4   -39.8        +0.0
+FF      ``est_data``     hold             105.2    94.0    105.2        +0.0
+FF      ``slot_valid``   setup            -15.8    -27.9   -15.8        +0.0
+FF      ``slot_valid``   hold             66.7     54.9    66.7         +0.0
+FF      ``pt_in_data``   setup            -5.7     -20.1   -5.7         +0.0
+FF      ``pt_in_data``   hold             104.3    92.2    104.3        +0.0
+FF      ``res_ready``    setup            58.4     41.3    58.4         -0.0
+FF      ``res_ready``    hold             98.9     87.5    98.9         +0.0
+FF      ``apb_wdata``    setup            42.3     36.7    42.3         +0.0
+FF      ``apb_wdata``    hold             15.8     11.3    15.8         +0.0
+FF      ``res_data``     clock to output  247.3    235.5   247.3        +0.0
+FF      ``pt_out_data``  clock to output  262.3    249.8   262.3        +0.0
+FF      ``tone_ready``   clock to output  267.1    254.2   266.9        +0.1
+FF      ``apb_rdata``    clock to output  141.1    134.4   141.1        +0.0
 ======  ===============  ===============  =======  ======  ===========  ==========
 
 All figures are in ps. "routed" is the block without derates and "routed,

@@ -577,9 +577,9 @@ registers its 16 first-stage winners in the cycle after the last step, so the
 next job can overwrite the metrics at once. The metric bound holds: spread at
 most ``6 x 189 = 1,134``, plus one branch metric 1,323, inside 2,047.
 
-From the routed timing of R16 (``make review-paths``), the recursion's 768
+From the routed timing of R17 (``make review-paths``), the recursion's 768
 metric registers form 18,432 timed register pairs with no exception. Its worst
-setup slack is +16.4 ps at SS and its worst hold slack +31.7 ps at FF.
+setup slack is +16.8 ps at SS and its worst hold slack +32.5 ps at FF.
 
 Floorplan
 ~~~~~~~~~
@@ -724,6 +724,16 @@ step does this, and hold repair follows it. The net above a leaf is a long
 trunk, so a register is moved only where that net's slew at the leaf buffer
 is at most 55 ps at SS. A register whose D input is a constant (a bit that
 synthesis tied off) has no timed input and is never moved.
+
+The routed ECO works from the other end. A register that still captures a
+failing path at SS after detailed routing is clocked later, through a delay
+cell of its own (HB3xp67, 45 to 55 ps at SS and 25 to 30 ps at FF) before its
+clock pin, where it has at least 100 ps of setup on its outputs and 70 ps of
+hold on the failing input. The ECO's hold repair follows and covers the
+register's scan input, whose hop from the chain's last register is short.
+Threshold swaps cannot help a path that is SLVT already, which is the case for
+the combiner's product rows, captured some 60 ps before their launching
+product registers.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~

@@ -1,5 +1,68 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Version 1.0.1 of Harwich-RPDCCH is the commit tagged ``v1.0.1``. Its RTL,
+bench and outline are those of release 1.0. Its layout is that of run R17
+(``runs/r17_repeat.rst``). R17 was built from a clean checkout of commit
+``64208eb`` with an empty build folder, up to detailed routing; its routed ECO
+then ran again in the same build folder at commit ``1ee72da``, which changes
+only that stage. The sign-off ran in that checkout at commit
+``7deb1f5``, which adds the hand-off views and pictures that the build
+wrote and changes no input of the flow, so ``make signoff`` found every stage
+up to date. It is therefore not a sign-off from an empty build folder at the
+release commit. What stands for that is the repeat shown in R17: two clean
+checkouts at different paths gave equal databases through global routing.
+
+Release 1.0's committed views do not rebuild from its own commit. A clean
+build in another checkout mirrored one register differently in the clock-tree
+stage (``optimize_mirroring`` decided it by the checkout's path), parted
+from R16 in the global-route stage's repairs, and gave timing models 2,391
+entries away from the committed ones. Release 1.0.1 no longer mirrors cells,
+and two clean checkouts at different paths give equal databases through
+global routing.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--record           own checks, then signoff run --record
+   signoff run signoff/rpdcch.toml --release    the release bars
+
+Both passed. ``make signoff`` gave ``SIGNOFF PASS rpdcch: 30 passed; not
+applicable: frozen, antenna, levels, record`` with every own check passing,
+and the release run gave ``SIGNOFF PASS rpdcch: 31 passed; not applicable:
+frozen, antenna, levels``, with all 27 planted faults failing their checks and
+the figures equal to the record. ``signoff/pending`` is empty. The figures are
+in the README's table and R17's record.
+
+Changes from release 1.0:
+
+* No ``optimize_mirroring`` in placement and the clock-tree stages, so the
+  build repeats at any checkout path.
+* The routed ECO clocks a failing capture register later by a delay cell on
+  its clock pin (R17: ten product rows), and repairs hold after it.
+* The timing models carry sign-off's OCV derates on their setup, hold and
+  clock-to-output arcs; ``make compare-views`` fails where a model is more
+  than 0.5 ps under the derated block.
+* The plan derives that SRAM inputs need no hold guard band of their own at
+  FF.
+
+Stated limitations, beyond those of release 1.0 below:
+
+* The early derate cannot be carried at the outputs. The integration notes
+  give the hold margin that the chip must add for each output class.
+* The routed ECO's first detailed route still stops with DRT-1231 on a pin of
+  a net that no edit touched (R17: ``u_dematcher.u_array1.field[551]_reg/D``),
+  and its second session routes clean. R17's record gives what was found;
+  the cause is not removed.
+* Setup at SS is met by 2.8 ps, hold at FF by 5.4 ps, and the worst data-pin
+  slew at FF is 318.6 ps against 320.
+* Detailed routing and the routed ECO were not repeated in a second checkout,
+  and sign-off did not start from an empty build folder at the release commit.
+
 Release 1.0
-===========
+-----------
 
 Version 1.0 of Harwich-RPDCCH is the commit tagged ``v1.0``. Its layout is that of run R16 (``runs/r16_grid_slew.rst``), routed
 by the flow of commit ``f0d2a31`` from a clean checkout with an empty build
@@ -21,7 +84,7 @@ frozen, antenna, levels``, with all 27 planted faults failing their checks
 record.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 * Function: the bench's runs bit-exact against the reference model, RTL
   coverage, mutants, the gate-level simulation of the routed netlist, and the
@@ -40,7 +103,7 @@ What is signed off
   database included, fails its check.
 
 Stated limitations
-------------------
+~~~~~~~~~~~~~~~~~~
 
 * DCI sizes: K from 33 to 64 (payloads of 17 to 48 bits). Format 2 at 20 MHz
   with two CRS ports (K = 67) and format 2C (K = 66) are larger; a commit that
@@ -62,6 +125,6 @@ Stated limitations
   with them.
 
 Open rows
----------
+~~~~~~~~~
 
 None: ``signoff/pending`` is empty.

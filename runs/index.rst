@@ -108,3 +108,13 @@ cells plus macros.
      - 0 (router), drc passed
      - 21,354
      - ``r16_grid_slew.rst``
+   * - R17
+     - 64208eb, 1ee72da
+     - final, built from a clean checkout, routed ECO with capture skew, full sign-off, release 1.0.1
+     - +2.8
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 21,348
+     - ``r17_repeat.rst``
