@@ -4,7 +4,7 @@ Releases
 Release 1.0.1
 -------------
 
-Version 1.0.1 of Harwich-RPDCCH is the commit tagged ``v1.0.1``. Its RTL,
+Version 1.0.1 of Harwich-RPDCCH is commit ``77f9d5f`` (tag ``v1.0.1``). Its RTL,
 bench and outline are those of release 1.0. Its layout is that of run R17
 (``runs/r17_repeat.rst``). R17 was built from a clean checkout of commit
 ``64208eb`` with an empty build folder, up to detailed routing; its routed ECO
@@ -12,7 +12,7 @@ then ran again in the same build folder at commit ``1ee72da``, which changes
 only that stage. The sign-off ran in that checkout at commit
 ``7deb1f5``, which adds the hand-off views and pictures that the build
 wrote and changes no input of the flow, so ``make signoff`` found every stage
-up to date. It is therefore not a sign-off from an empty build folder at the
+up to date. The commits after it add only the run's record and documents. It is therefore not a sign-off from an empty build folder at the
 release commit. What stands for that is the repeat shown in R17: two clean
 checkouts at different paths gave equal databases through global routing.
 
@@ -64,7 +64,7 @@ Stated limitations, beyond those of release 1.0 below:
 Release 1.0
 -----------
 
-Version 1.0 of Harwich-RPDCCH is the commit tagged ``v1.0``. Its layout is that of run R16 (``runs/r16_grid_slew.rst``), routed
+Version 1.0 of Harwich-RPDCCH is commit ``5541108`` (tag ``v1.0``). Its layout is that of run R16 (``runs/r16_grid_slew.rst``), routed
 by the flow of commit ``f0d2a31`` from a clean checkout with an empty build
 folder. Its sign-off ran at commit ``b3562c8``, which adds the hand-off views
 and the layout pictures that the build wrote; the commits after it add only
