@@ -263,10 +263,14 @@ DCI record (bit 63 = 0):
      - size index (0 for ``K0``, 1 for ``K1``)
    * - 59:58
      - index of the matching RNTI
-   * - 62:60
+   * - 60
+     - antenna port of that RNTI's match (0 unmasked, 1 masked), release 1.1
+   * - 62:61
      - 0
    * - 63
      - 0
+
+In release 1.0.1 bit 60 is 0.
 
 Closing record (bit 63 = 1):
 
@@ -350,7 +354,7 @@ to it has no effect.
    * - 0x020
      - ``RNTI0``
      - RW
-     - [15:0] RNTI, [16] EN
+     - [15:0] RNTI, [16] EN, [17] AS (antenna-selection mask, release 1.1)
    * - 0x024
      - ``RNTI1``
      - RW
@@ -387,6 +391,9 @@ to it has no effect.
      - ``DCIS``
      - RO
      - [15:0] DCI records sent, wrapping
+
+Release 1.0.1 has no ``AS`` field, so bit 17 of ``RNTI0`` to ``RNTI3`` is
+reserved there.
 
 When requests meet
 ------------------

@@ -366,6 +366,48 @@ DCI record. After the last job of a slot the block sends the slot's closing
 record. Both formats are in the interface specification. Records leave in job
 order, and a slot's closing record follows all of its DCI records.
 
+Antenna-selection mask
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the antenna-selection mask of TS 36.212 (Multiplexing and
+channel coding), section 5.3.3.2 (CRC attachment), as an ECO. Release 1.0.1 does
+not have it. In that release bit 17 of ``RNTIi`` is reserved and bit 60 of a DCI
+record is 0.
+
+With transmit antenna selection configured, the base station scrambles the
+parity of a format 0 uplink grant with the mask of the transmit antenna port as
+well as with the RNTI. The mask of port 0 is all zeros. The mask of port 1 has
+only its last bit set (x_AS,15 = 1), so it inverts ``c_(A+15)``. No other format
+is masked.
+
+A decoded block is *eligible* for the mask when its slot number ns is odd and it
+was decoded at size index 0 (``K0``). R-PDCCH carries uplink grants in the second
+slot only, and format 0 has the size of format 1A, which is configured as
+``K0``. The other size carries format 4, which is never masked, and first-slot
+blocks are downlink assignments.
+
+Each RNTI then has two forms. The rule above is the *unmasked* form (antenna
+port 0). With m_k = 1 for k = 15 and 0 otherwise, RNTI i matches in the *masked*
+form (antenna port 1) if ``RNTI_EN`` and ``RNTI_AS`` of i are set, the block is
+eligible and ``c_(A+k) = p_k xor x_k xor m_k`` for k = 0 to 15.
+
+* A block matches RNTI i if it matches i in either form. The lowest matching i is
+  reported, whichever form each RNTI matched in, and bit 60 of the record gives
+  the form of that RNTI's match (0 unmasked, 1 masked).
+* The two forms of one RNTI differ in ``c_(A+15)``, so a block never matches both
+  forms of the same RNTI.
+* Two enabled RNTIs that differ only in their last bit (x_15) can both match one
+  block, one unmasked and the other masked. The lower index is reported, and
+  bit 60 follows it.
+* With every AS bit clear the block behaves exactly as release 1.0.1 and gives
+  the same records, bit for bit.
+
+Software must set ``K0`` to the format 0/1A size and ``AS`` only on the RNTI that
+the base station masks (the C-RNTI with antenna selection configured), because
+the block judges eligibility by size index, not by format. Each RNTI with ``AS``
+set accepts two parity patterns on an eligible block, so its false detection rate
+there doubles, from 2^-16 to 2^-15 a decoded block.
+
 Job pipeline and throughput
 ---------------------------
 

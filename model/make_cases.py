@@ -40,6 +40,7 @@ class Setup:
     noise_variance: float = 0.5
     noise: int = None        # NOISE register, by default the noise variance in operand units
     rntis: tuple = ((0x1234, True), (0x0000, False), (0x0000, False), (0x0000, False))
+    antenna_selection: tuple = (False, False, False, False)
     candidates: tuple = ((), ())
 
 
@@ -71,8 +72,8 @@ def apb_writes(setup):
         (model.ADDR_SCALE, scale),
         (model.ADDR_NOISE, noise),
     ]
-    for address, (rnti, enabled) in zip(model.ADDR_RNTI, setup.rntis):
-        writes.append((address, rnti | int(enabled) << 16))
+    for address, (rnti, enabled), selected in zip(model.ADDR_RNTI, setup.rntis, setup.antenna_selection):
+        writes.append((address, rnti | int(enabled) << 16 | int(selected) << 17))
     writes.append((model.ADDR_CAND_COUNT, counts))
     for base, table in zip(model.ADDR_CAND, setup.candidates):
         for index, (start, level) in enumerate(table):
@@ -422,6 +423,77 @@ def case_gather_queue(source):
     return setup, plans, 0
 
 
+# ANTENNA SELECTION
+# Level-2 candidates in the first slot and one level-1 candidate a PRB in the second, so that
+# every second-slot DCI sits at K0 or K1 on a candidate of its own.
+AS_FIRST = [(0, 2), (2, 2), (4, 2), (6, 2)]
+AS_SECOND = [(s, 1) for s in range(8)]
+
+
+def as_setup(cell_id, sizes, rntis, selection):
+    return Setup(cell_id=cell_id, start_symbol=2, prb_count=8, sizes=sizes, noise_variance=0.125,
+                 rntis=rntis, antenna_selection=selection, candidates=(AS_FIRST, AS_SECOND))
+
+
+# Every RNTI has AS set. The second slot sends each of them on port 0 and on port 1 at K0.
+# The first slot's port-1 DCIs give no record.
+def case_as_ports(source):
+    rntis = ((0x1A2B, True), (0x3C4D, True), (0x5E6F, True), (0x7081, True))
+    setup = as_setup(21, (44, 57), rntis, (True, True, True, True))
+    values = [rnti for rnti, _ in rntis]
+    order = source.shuffled(range(8))
+    second = [Placement((prb, 1), 44, values[i % 4], port=i // 4) for i, prb in enumerate(order)]
+    plans = [
+        SlotPlan(2, [Placement((0, 2), 44, values[0], port=1),
+                     Placement((2, 2), 57, values[1], port=1),
+                     Placement((4, 2), 44, values[2]),
+                     Placement((6, 2), 57, values[3])], 0.125, 0.015625),
+        SlotPlan(3, second, 0.125, 0.015625, taps=2, max_delay=8),
+    ]
+    return setup, plans, 0
+
+
+# RNTI0 and RNTI1 differ in their last bit, so a port-0 DCI of either matches one of them
+# unmasked and the other masked. RNTI2 and RNTI3 hold one value, with AS on RNTI3 only.
+def case_as_order(source):
+    rntis = ((0x4C70, True), (0x4C71, True), (0x0E39, True), (0x0E39, True))
+    setup = as_setup(166, (48, 60), rntis, (True, True, False, True))
+    plans = [
+        SlotPlan(6, [Placement((0, 2), 48, 0x4C71),
+                     Placement((2, 2), 48, 0x0E39, port=1),
+                     Placement((4, 2), 60, 0x4C70),
+                     Placement((6, 2), 48, 0x0E39)], 0.125, 0.015625),
+        SlotPlan(7, [Placement((0, 1), 48, 0x4C70),
+                     Placement((1, 1), 48, 0x4C71),
+                     Placement((2, 1), 48, 0x0E39),
+                     Placement((3, 1), 48, 0x0E39, port=1),
+                     Placement((4, 1), 60, 0x0E39, port=1),
+                     Placement((5, 1), 60, 0x4C70, port=1),
+                     Placement((6, 1), 60, 0x0E39),
+                     Placement((7, 1), 48, 0x4C70, port=1)], 0.125, 0.015625, taps=2, max_delay=8),
+    ]
+    return setup, plans, 0
+
+
+# K0 = K1, so each candidate is decoded twice and only the size-0 job may match masked.
+# RNTI0 has AS clear, RNTI1 and RNTI2 hold one value with AS on RNTI1 only, and RNTI3 has AS
+# set but is not enabled.
+def case_as_equal(source):
+    rntis = ((0x2D2D, True), (0x6B19, True), (0x6B19, True), (0x0F0F, False))
+    setup = as_setup(389, (52, 52), rntis, (False, True, False, True))
+    plans = [
+        SlotPlan(14, [Placement((0, 2), 52, 0x6B19, port=1),
+                      Placement((2, 2), 52, 0x6B19),
+                      Placement((4, 2), 52, 0x2D2D)], 0.125, 0.015625),
+        SlotPlan(15, [Placement((0, 1), 52, 0x2D2D, port=1),
+                      Placement((1, 1), 52, 0x6B19, port=1),
+                      Placement((2, 1), 52, 0x6B19),
+                      Placement((3, 1), 52, 0x0F0F, port=1),
+                      Placement((4, 1), 52, 0x2D2D)], 0.125, 0.015625, taps=2, max_delay=8),
+    ]
+    return setup, plans, 0
+
+
 CASES = {
     "workload": (case_workload, 101),
     "sizes": (case_sizes, 102),
@@ -445,6 +517,9 @@ CASES = {
     "reg_worst": (case_reg_worst, 120),
     "gather_empty": (case_gather_empty, 121),
     "gather_queue": (case_gather_queue, 122),
+    "as_ports": (case_as_ports, 123),
+    "as_order": (case_as_order, 124),
+    "as_equal": (case_as_equal, 125),
 }
 
 
@@ -475,7 +550,7 @@ def decodes(cfg, slot_number, tones, beats, placement):
     llrs = model.candidate_llrs(cfg, slot_number, [w for _, w in tones], [b for _, b in beats],
                                 *placement.candidate)
     bits = model.viterbi(model.dematch(llrs, placement.k), placement.k)
-    return bits == transmit.attach_crc(placement.payload, placement.rnti)
+    return bits == transmit.attach_crc(placement.payload, placement.rnti, placement.port)
 
 
 def decoded_at(cfg, setup, plan, source, powers):

@@ -27,7 +27,7 @@ WRITE_MASK = {
     ADDR_CAND_COUNT: 0x00001F1F,
 }
 for _address in ADDR_RNTI:
-    WRITE_MASK[_address] = 0x0001FFFF
+    WRITE_MASK[_address] = 0x0003FFFF
 for _base in ADDR_CAND:
     for _index in range(16):
         WRITE_MASK[_base + 4 * _index] = 0x0000033F
@@ -52,6 +52,9 @@ GENERATORS = (0o133, 0o171, 0o165)
 
 CRC_POLY = 0x1021
 
+# Antenna-selection masks of ports 0 and 1, x_AS,k at bit 15 - k as in an RNTI
+ANTENNA_MASK = (0x0000, 0x0001)
+
 RECIP = tuple((65536 + (32 + m)) // (2 * (32 + m)) for m in range(32))
 
 
@@ -71,6 +74,7 @@ class Config:
     llr_gain: int = 0
     noise: int = 0
     rntis: tuple = ((0, False), (0, False), (0, False), (0, False))
+    antenna_selection: tuple = (False, False, False, False)
     counts: tuple = (0, 0)
     entries: tuple = (((0, 1),) * MAX_CANDIDATES, ((0, 1),) * MAX_CANDIDATES)
 
@@ -86,9 +90,11 @@ def config_from_registers(values):
     counts = values.get(ADDR_CAND_COUNT, 0)
 
     rntis = []
+    selection = []
     for address in ADDR_RNTI:
         word = values.get(address, 0)
         rntis.append((word & 0xFFFF, bool(word >> 16 & 1)))
+        selection.append(bool(word >> 17 & 1))
 
     entries = []
     for base in ADDR_CAND:
@@ -111,6 +117,7 @@ def config_from_registers(values):
         llr_gain=scale >> 8 & 0xF,
         noise=values.get(ADDR_NOISE, 0) & 0x1FFFFF,
         rntis=tuple(rntis),
+        antenna_selection=tuple(selection),
         counts=(counts & 0x1F, counts >> 8 & 0x1F),
         entries=tuple(entries),
     )
@@ -599,19 +606,25 @@ def rnti_mask(rnti):
     return [rnti >> (15 - i) & 1 for i in range(16)]
 
 
-def matching_rnti(bits, k, cfg):
+def mask_eligible(slot_number, size):
+    return slot_number % 2 == 1 and size == 0
+
+
+def matching_rnti(bits, k, cfg, eligible=False):
     payload_length = k - 16
     parity = crc16(bits[:payload_length])
     received = bits[payload_length:k]
     for index, (rnti, enabled) in enumerate(cfg.rntis):
         if not enabled:
             continue
-        if all(r == p ^ x for r, p, x in zip(received, parity, rnti_mask(rnti))):
-            return index
+        ports = (0, 1) if eligible and cfg.antenna_selection[index] else (0,)
+        for port in ports:
+            if all(r == p ^ x for r, p, x in zip(received, parity, rnti_mask(rnti ^ ANTENNA_MASK[port]))):
+                return index, port
     return None
 
 
-def dci_record(payload, slot_number, candidate, size, rnti_index):
+def dci_record(payload, slot_number, candidate, size, rnti_index, port=0):
     record = 0
     for bit in payload:
         record = record << 1 | bit
@@ -619,6 +632,7 @@ def dci_record(payload, slot_number, candidate, size, rnti_index):
     record |= (candidate & 0xF) << 53
     record |= (size & 1) << 57
     record |= (rnti_index & 3) << 58
+    record |= (port & 1) << 60
     return record
 
 
@@ -628,10 +642,11 @@ def closing_record(slot_number, count, overrun=False):
 
 def crc_record(bits, k, cfg, tag):
     slot_number, candidate, size = tag
-    index = matching_rnti(bits, k, cfg)
-    if index is None:
+    match = matching_rnti(bits, k, cfg, mask_eligible(slot_number, size))
+    if match is None:
         return None
-    return dci_record(bits[:k - 16], slot_number, candidate, size, index)
+    index, port = match
+    return dci_record(bits[:k - 16], slot_number, candidate, size, index, port)
 
 
 def parse_record(record):
@@ -639,7 +654,8 @@ def parse_record(record):
         return {"kind": "closing", "slot": record >> 48 & 0x1F, "count": record & 0x3F,
                 "overrun": bool(record >> 62 & 1)}
     return {"kind": "dci", "slot": record >> 48 & 0x1F, "candidate": record >> 53 & 0xF,
-            "size": record >> 57 & 1, "rnti": record >> 58 & 3, "payload": record & (1 << 48) - 1}
+            "size": record >> 57 & 1, "rnti": record >> 58 & 3, "port": record >> 60 & 1,
+            "payload": record & (1 << 48) - 1}
 
 
 # SLOT SEARCH

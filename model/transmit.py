@@ -53,9 +53,10 @@ def unit_phasor(turns):
 
 # DCI CODING
 
-def attach_crc(payload, rnti):
+def attach_crc(payload, rnti, port=0):
     parity = model.crc16(payload)
-    return payload + [p ^ x for p, x in zip(parity, model.rnti_mask(rnti))]
+    mask = model.rnti_mask(rnti ^ model.ANTENNA_MASK[port])
+    return payload + [p ^ x for p, x in zip(parity, mask)]
 
 
 def convolutional_encode(bits):
@@ -130,6 +131,7 @@ class Placement:
     rnti: int
     payload: list = None
     power: float = 1.0   # amplitude of the DCI's symbols against the filler
+    port: int = 0        # transmit antenna port, 1 for the antenna-selection mask
 
 
 class SlotBuilder:
@@ -157,7 +159,7 @@ class SlotBuilder:
 
         if placement.payload is None:
             placement.payload = self.source.bits(placement.k - 16)
-        block = attach_crc(placement.payload, placement.rnti)
+        block = attach_crc(placement.payload, placement.rnti, placement.port)
         coded = rate_match(convolutional_encode(block), 2 * len(res))
         c_init = model.c_init_of(cfg, self.slot_number)
         bits = scramble(coded, c_init, model.scrambling_offset(cfg, slot_odd, start))
@@ -272,7 +274,7 @@ def clipped_slot(cfg, slot_number, source, placements):
         res = model.candidate_res(cfg, slot_odd, start, level)
         if placement.payload is None:
             placement.payload = source.bits(placement.k - 16)
-        block = attach_crc(placement.payload, placement.rnti)
+        block = attach_crc(placement.payload, placement.rnti, placement.port)
         coded = rate_match(convolutional_encode(block), 2 * len(res))
         bits = scramble(coded, model.c_init_of(cfg, slot_number), model.scrambling_offset(cfg, slot_odd, start))
         for j, pair in enumerate(zip(res[0::2], res[1::2])):
