@@ -7,7 +7,7 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: all ci cases check-cases sim bench early signoff clean
+.PHONY: all ci cases check-cases sim bench eco-bench early signoff release-signoff eco-signoff clean
 
 all: place
 
@@ -45,29 +45,47 @@ SIGNOFF := env $(addprefix -u ,$(FLOW_EXPORTS)) signoff
 bench:
 	$(SIGNOFF) run signoff/rpdcch.toml --only lock,design,bench,coverage,mutants
 
+# The ECO's bench: the patched testbench on the patched RTL.
+eco-bench: eco-src
+	$(SIGNOFF) run signoff/rpdcch_eco.toml --only lock,design,bench
+
 early: build/rpdcch/3_place.odb
 	$(SIGNOFF) run signoff/rpdcch.toml --early build/rpdcch/3_place.odb
 
-# The bench and the flow up to placement share nothing, so they run side by side.
+# The benches and the flow up to placement share nothing, so they run side by side.
 ci:
-	$(MAKE) --no-print-directory -j 3 check-cases bench place
+	$(MAKE) --no-print-directory -j 4 check-cases bench eco-bench place
 	$(MAKE) --no-print-directory check-floorplan early
 
+# Release 1.0.1 is built and signed off first, then the ECO of release 1.1 on its database.
 # Every own check runs even after another has failed, and the target fails if any did.
 # The outline is judged on the floorplan, where the core was sized from the netlist.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-signoff: final views
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory release-signoff || failed="$$failed release"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed$$failed"; exit 1; fi
+
+release-signoff: final views
 	@failed=""; \
 	for check in four-state scan-shift port-clock review-paths "vt-mix DB=build/rpdcch/6_final.odb" \
 	  "outline DB=build/rpdcch/2_1_floorplan.odb"; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
 	done; \
 	$(SIGNOFF) run signoff/rpdcch.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make release-signoff: failed$$failed"; exit 1; fi
+
+eco-signoff: eco-design
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed checks"; \
+	$(SIGNOFF) run signoff/rpdcch_eco.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff: failed$$failed"; exit 1; fi
 
 clean:
-	rm -rf build/rpdcch build/sim build/signoff
+	rm -rf build/rpdcch build/eco build/sim build/signoff
 
 include scripts/checks.mk
 include flow/backend.mk
 include flow/eco.mk
+include flow/functional_eco.mk

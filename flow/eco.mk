@@ -25,6 +25,8 @@ export ECO_SLEW_MARGIN ECO_SLEW_BUFFER ECO_SKEW_CELL ECO_SKEW_OUTPUT_ROOM ECO_SK
 
 eco: $(BUILD)/5_3_eco.odb
 
+# A functional ECO makes its own 5_3_eco.odb from the release database (flow/functional_eco.mk).
+ifndef FUNCTIONAL_ECO
 $(eval $(call inputs,5_route_extract,$(BUILD)/5_route.odb flow/eco.tcl flow/extract.tcl $(BACKEND_LOAD)))
 $(BUILD)/5_route.spef: $(BUILD)/5_route_extract.inputs $(LIBS) $(FAST_LIBS)
 	STEP=extract INPUT=$(BUILD)/5_route.odb SDC=constraints/func.sdc SPEF=$@ THREADS=$(THREADS) \
@@ -42,3 +44,4 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs $(LIBS) $(FAST_LIBS)
 	done; [ $$status -eq 0 ]
 	INPUT=$$(if [ -f $(BUILD)/5_3_hold.odb ]; then echo $(BUILD)/5_3_hold.odb; else echo $(BUILD)/5_route.odb; fi) \
 	  SWAPS=$(BUILD)/5_3_eco.swaps OUTPUT=$@ $(ODB_PYTHON) flow/eco_swaps.py
+endif

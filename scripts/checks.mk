@@ -4,12 +4,15 @@ ODB_PYTHON ?= openroad -no_splash -exit -python
 
 .PHONY: four-state vt-mix outline scan-shift port-clock
 
+CHECKS_DIR = $(dir $(BUILD))
+FOUR_STATE_DESIGN ?= design.json
+
 four-state:
-	$(PYTHON) scripts/four_state.py --build build/four_state
+	$(PYTHON) scripts/four_state.py --design $(FOUR_STATE_DESIGN) --build $(CHECKS_DIR)four_state
 
 scan-shift: NETLIST ?= $(BUILD)/6_final.v
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --build build/scan_shift
+	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --build $(CHECKS_DIR)scan_shift
 
 vt-mix:
 	@test -n "$(DB)" || { echo "VT MIX FAIL: no database given, use make vt-mix DB=file.odb"; exit 1; }
@@ -21,7 +24,7 @@ outline:
 
 PORT_SKEW_PS ?= 30
 CLOCK_INSERTION_PS ?= 400
-PORT_CLOCK_DIR := build/port_clock
+PORT_CLOCK_DIR = $(CHECKS_DIR)port_clock
 
 port-clock: DB ?= $(BUILD)/6_final.odb
 port-clock:

@@ -1,0 +1,60 @@
+include = ["signoff/rpdcch.limits.toml", "signoff/rpdcch.common.toml", "signoff/rpdcch_eco.frozen.toml"]
+name = "rpdcch-eco"
+design = "eco/design.json"
+
+# The patched RTL resynthesised by the release's own script, and the ECO's database.
+[files]
+synth = "build/eco/rpdcch/synth.v"
+odb = "build/eco/rpdcch/6_final.odb"
+gds = "build/eco/rpdcch/6_final.gds"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata"]
+reason = "reserved register bits read 0, and the ID constant is 0 in some of the bits they share"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr", "apb_wdata"]
+reason = "accesses are word aligned, so apb_addr[1:0] is ignored, and no register has write bits above bit 20"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[61]"]
+reason = "bit 61 is reserved in both record formats and always 0"
+
+# HAND-OFF VIEWS
+# make eco-handoff copies them from build/eco/rpdcch/views after make eco-design.
+[[rebuilt]]
+committed = "views/eco/rpdcch.lef"
+built = "build/eco/rpdcch/views/rpdcch.lef"
+
+[[rebuilt]]
+committed = "views/eco/rpdcch.slow.lib"
+built = "build/eco/rpdcch/views/rpdcch.slow.lib"
+
+[[rebuilt]]
+committed = "views/eco/rpdcch.fast.lib"
+built = "build/eco/rpdcch/views/rpdcch.fast.lib"
+
+# ECO TARGETS
+# The new logic is the resynthesised patch's cones: 427 cells in the first trial, with room for
+# hold cells on the new paths. More would mean the copy took in logic that the patch leaves alone.
+[[goal]]
+figure = "cells_added"
+max = 500
+
+# The old input logic of the six changed registers and the tie cell of res_data[60].
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+# No release cell moves or changes size: the new cells go into the gaps left by fill.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
