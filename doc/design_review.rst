@@ -250,3 +250,119 @@ Several cases were worked through and hold:
      - The wrapper still instantiates ICGx1, and the tree step swaps every gate to ICGx2. The synthesized netlist and the final one therefore differ in every gate's master, and the plan's reason for ICGx2 (slew at the field registers) does not apply to a gate that drives one macro pin.
      - No change. The copied gates already differed in R12, and ``equiv`` and ``rtl`` passed there.
      - R14: sign-off ``equiv``, ``rtl``, ``structure``, ``crossings`` and ``gatesim`` pass.
+
+Review of the antenna-selection ECO
+-----------------------------------
+
+Release 1.1 adds the antenna-selection mask to release 1.0.1 as an ECO. The RTL
+patch adds ``AS`` to each ``RNTIi`` register and to the working set, and
+compares a second-slot block at ``K0`` with the masked form of every RNTI that
+has ``EN`` and ``AS`` set. The testbench patch adds the cases ``as_ports``,
+``as_order`` and ``as_equal`` to bench run ``cases`` and widens the ``RNTIi``
+read-back mask to bit 17. The functional ECO script copies the new logic from
+the patched RTL's synthesis into the release's routed database. We worked cases
+through the plan's section on the mask, the interface tables, the reference
+model, the cases, both patches and the script. Every bench run passes on the
+patched RTL with the patched testbench. The planted faults of this review are
+patches to ``eco/rtl.patch``, listed under ``[[fault]]`` in
+``signoff/rpdcch_eco.toml``.
+
+Several cases were worked through and hold:
+
+* ``c_(A+15)`` sits at ``block[15]`` and is compared with bit 0 of the expected
+  parity, so the constant ``16'h0001`` inverts exactly that bit. The model and
+  the case generator apply the mask as ``RNTI xor 0x0001`` in the same bit order.
+* The two forms of one RNTI differ in ``c_(A+15)``, so ``masked``, the masked
+  match at the reported index, is the form of that RNTI's match.
+* With every ``AS`` clear no masked match can occur and each record is the
+  release's. The earlier reference cases keep their records, bit 60 included,
+  and the own check ``eco-compat`` proves the patched ``crc_check`` with
+  ``rnti_as`` at 0 equal to the release's.
+* The masked compare is made in the same ``CHECK`` cycle as the unmasked one, so
+  no record moves and the slot bound is unchanged. Its few extra gate levels end
+  at ``dci_data`` and the check's state registers and are timed by the ECO
+  configuration's ``slack``.
+* The closing record's count and ``DCIS`` include masked matches (``cases``
+  checks both).
+* The working set can only change between searches, so ``rnti_as`` is stable
+  while a block is checked.
+* ``rnti_as`` is the top field of the packed working set, so the release's
+  working-set registers keep their bit indices (``u_cand_gather.work[0]`` to
+  ``[396]`` in the resynthesized netlist) and the script finds them by name. The
+  new bits are 397 to 400.
+* The script stops if a register whose input reaches a new register is missing
+  from its list of changed registers. The copied logic is proved by the ECO
+  configuration's ``equiv`` against the resynthesized RTL and by its ``rtl``
+  against the patched RTL.
+* ``res_data[60]`` was tied low in the release and is now driven by a new
+  register. The ECO configuration no longer allows it as a constant output
+  (``structure``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - AS-01
+     - high
+     - A first-slot block is a downlink assignment and is never masked. If it were compared with the masked form, an assignment whose parity differs from RNTI i's in ``c_(A+15)`` alone (an assignment for the RNTI with the other last bit) would be reported as RNTI i's.
+     - A block is eligible only with ns odd, stated in the plan. The RTL takes ``slot_number[0]`` into ``eligible``.
+     - bench ``cases`` (``as_ports`` sends port-1 blocks for RNTIs with ``AS`` set in slot 2, at ``K0`` and ``K1``, and expects no record; ``as_order`` and ``as_equal`` do the same at ``K0``). Fault ``as_first_slot``.
+   * - AS-02
+     - high
+     - A masked compare for an RNTI without ``AS``, or without ``EN``, reports a grant to the RNTI with the other last bit as this RNTI's, on a relay that has no antenna selection configured.
+     - The masked form needs ``EN`` and ``AS`` of the same RNTI.
+     - bench ``cases`` (in ``as_order`` RNTI2 and RNTI3 hold one value with ``AS`` on RNTI3 only, and a port-1 grant must name RNTI3. In ``as_equal`` port-1 grants to RNTI0 with ``AS`` clear and to RNTI3 with ``AS`` set and ``EN`` clear give no record). Faults ``as_without_select`` and ``as_without_enable``.
+   * - AS-03
+     - high
+     - The second size carries format 4, which is never masked. Compared at ``K1``, a format 4 grant to the RNTI with the other last bit is reported as a masked grant, and at ``K0 = K1`` a masked grant gives two records.
+     - A block is eligible only at size index 0.
+     - bench ``cases`` (in ``as_order`` port-1 blocks at ``K1`` give RNTI1 unmasked or nothing, and ``as_equal`` has ``K0 = K1`` with one record for each masked grant). Fault ``as_second_size``.
+   * - AS-04
+     - high
+     - Without the form in the record the MAC cannot tell which antenna port a grant names, so the relay transmits on the wrong port.
+     - Bit 60 of the DCI record gives the form of the reported RNTI's match.
+     - bench ``cases`` (``as_ports`` sends every RNTI on both ports). Fault ``as_port_bit``.
+   * - AS-05
+     - medium
+     - RNTI0 = 0x4C70 with ``AS`` and RNTI1 = 0x4C71 are both enabled. A port-0 grant to RNTI1 matches RNTI1 unmasked and RNTI0 masked. If unmasked matches of any RNTI came first, the record would name RNTI1, against the plan's lowest-index rule.
+     - The lowest matching index is reported, whichever form it matched in, and bit 60 follows it.
+     - bench ``cases`` (``as_order`` slot 7, candidates 1 and 7). Fault ``as_unmasked_first``.
+   * - AS-06
+     - low
+     - In the case of AS-05 a port-0 grant to 0x4C71 and a port-1 grant to 0x4C70 are the same block on the air. The block reports RNTI0 masked for both, so one of them is always misread. The plan gives the rule but not the ambiguity.
+     - No RTL change. The plan should state that such a pair cannot be told apart, so that software knows that the record may belong to either grant.
+     - bench ``cases`` (``as_order``, the record follows the rule)
+   * - AS-07
+     - medium
+     - Software that updates ``RNTIi`` by read, modify and write loses ``AS`` if bit 17 reads back wrong, and masked grants then go missing after the next commit.
+     - ``AS`` reads back at bit 17, reserved bits read 0.
+     - bench ``config`` (writes of all ones, and of a pattern that sets ``AS`` in RNTI2 and RNTI3 only, read back). Fault ``as_read_back``.
+   * - AS-08
+     - low
+     - If ``AS`` were left out of the core reset, ``RNTIi`` would read with ``AS`` set and ``EN`` clear after a reset, against the interface's reset value 0. No record changes, because ``EN`` and the working set are reset and every write of ``RNTIi`` sets ``AS`` again. The quick bench starts every flop at 0, so none of its runs sees this.
+     - ``AS`` is reset with the other configuration registers.
+     - ``gatesim`` of the ECO configuration (bench ``config`` reads every register after the first reset, from random and all-ones start states)
+   * - AS-09
+     - medium
+     - ``AS`` must come from the working set. If the check read the live register, a write of ``RNTIi`` during a second-slot search would change which grants match in it, against the rule that a search runs on one committed set. Every case writes ``AS`` before its commit, and the writes that run ``config`` makes during a search leave ``AS`` clear, so every bench run passes with the live register wired in.
+     - No RTL change, since the check reads ``work.rnti_as``. The bench must change ``AS`` during a search, for example by writing each ``RNTIi`` with ``AS`` inverted after each case's last stream words in ``run_cases``. The next case's writes restore it.
+     - bench ``cases``: ``run_cases`` writes each ``RNTIi`` with ``AS`` inverted once a case's stream words are in (``eco/tb.patch``). Fault ``as_live_select``, which copies ``AS`` into the working set every cycle, fails it; before the change it passed every run.
+   * - AS-10
+     - medium
+     - The ECO configuration had no ``[frozen]`` table, so sign-off ``frozen`` had nothing to judge. An ECO run that moved a pin, changed the outline or moved a release cell would have passed, because ``rebuilt`` compares the ECO's abstract only with ``views/eco``, never with release 1.0.1's.
+     - ``signoff/rpdcch_eco.frozen.toml``, written by ``scripts/eco_frozen.py`` from the ECO's cell report, keeps the outline, pins, pin order, placement and clock tree of ``build/rpdcch/6_final.odb``, except the removed cells and the new registers. The configuration also holds ``cells_moved`` and ``cells_resized`` at 0. The removed cells are taken from the script's own report, so which cells it removes is judged by ``equiv`` and ``rtl``, not by ``frozen``.
+     - sign-off ``frozen`` and ``goals`` of the ECO configuration. No fault has been planted yet, since one needs the ECO's routed database (for example a release cell moved in it).
+   * - AS-11
+     - low
+     - The block judges eligibility by size index, not by format. With ``K0`` and ``K1`` swapped, format 0 is decoded at ``K1`` and every masked grant is lost, with no status.
+     - The plan states that software must set ``K0`` to the format 0/1A size, and ``AS`` only on the RNTI that the base station masks.
+     - bench ``cases`` (masked grants at ``K0``, none at ``K1``)
+   * - AS-12
+     - low
+     - Release 1.1 keeps ``ID`` = 0x52504443, so software cannot tell it from release 1.0.1, where ``AS`` is ignored and masked grants are never found.
+     - No RTL change. Bit 17 is reserved and reads 0 in release 1.0.1, so software can write ``AS`` and read it back. The interface should say so.
+     - bench ``config`` (``AS`` reads back)

@@ -38,6 +38,27 @@ Software
 * Each slot ends with a closing record. Its overrun bit says that the search
   was cut short, and ``STATUS.SLOT_LOST`` says that a slot was dropped.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0.1 with the antenna-selection mask added by an ECO
+on its routed database. Its die, core outline and pins, with their layers,
+shapes and order, are those of 1.0.1, so a chip floorplan and its routing to
+the block stay as they are.
+
+* ``RNTI0`` to ``RNTI3`` gain bit 17 (``AS``), which software sets only on the
+  C-RNTI whose uplink grants the base station masks for antenna selection.
+  ``K0`` must then be the format 0/1A size, because only second-slot blocks of
+  size index 0 are compared with the mask.
+* Bit 60 of a DCI record gives the antenna port of the match (0 or 1). In 1.0.1
+  it is 0. ``res_data[60]`` is now driven by a register, as the other record
+  bits are.
+* With every ``AS`` bit clear the block gives 1.0.1's records, bit for bit.
+* Scan: 14 new registers sit on existing chains, so the chains that hold them
+  are longer. ``scan_in``, ``scan_out`` and ``scan_en`` are unchanged.
+* Views: the abstract is 1.0.1's in pins and outline, and the timing models,
+  GDS, netlist and SPEF differ (``views/eco``).
+
 Power and floorplan
 -------------------
 

@@ -847,3 +847,67 @@ With them the synthesized netlist has 74,887 cells of 9,970 um2 at the
 floorplan and the nine macros 8,783 um2, which fill 51.8% of the core, and the
 outline is unchanged. The half-rate combiner was measured and not taken
 (R13), so ``MULTIPLIERS`` is 8.
+
+Release 1.1 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds the antenna-selection mask (see CRC and result records) to the
+routed database of release 1.0.1, which ``make`` still rebuilds from the locked
+RTL and scripts. The RTL and testbench changes are the patches in ``eco/``;
+``make eco-src`` applies them to a copy in ``build/eco/src``, and the release's
+own synthesis script turns the patched RTL into the netlist that the new logic
+is taken from. ``make eco-design`` runs the ECO stage (``flow/functional_eco.py``)
+on ``build/rpdcch/6_final.odb`` and then the release's final stage and views in
+``build/eco/rpdcch``.
+
+Logic
+   Registers are matched by name. The resynthesised netlist has 14 registers
+   that the release lacks: the four ``AS`` bits of the configuration
+   (``u_cfg_sync.cfg[400:397]``) and of the working set
+   (``u_cand_gather.work[400:397]``), ``dci_data[60]``, bit 60 of the four
+   record queue entries and ``res_data[60]``. Six release registers change their
+   next state: ``dci_valid``, ``dec_ready`` and ``job_retired`` of the check's
+   state machine, the index bits ``dci_data[59:58]`` and the read-back bit
+   ``u_apb_regs.xfer_rdata[17]``. The stage stops if a register whose input
+   reaches a new register is not in that list (``ECO_CHANGED``). Synthesis
+   leaves nine registers unnamed in both netlists; they are paired by their
+   order and none of them is touched.
+
+   The input cones of the 20 registers and of the port ``res_data[60]`` are
+   copied from the resynthesised netlist down to registers, macros and ports,
+   whose release nets they are then wired to. The changed registers' D pins move
+   to the copies, and the old cone cells that nothing else reads are removed
+   (172 cells), as is the tie cell of ``res_data[60]``, which gets an output
+   buffer like every other port. The old check logic goes almost whole, because
+   the state machine and the index were its only readers. Copying whole cones
+   rather than patching the old gates keeps the ECO's logic the resynthesised
+   logic, which the sign-off ``equiv`` check compares register by register.
+
+Placement
+   Each new cell starts at the mean of the pins it connects to, solved by
+   repeated averaging so that a chain of new cells spreads between its fixed
+   ends. The fill is removed, every release cell is locked, and detailed
+   placement puts the new cells into the gaps. The fill is then placed again;
+   its cells are named by row and site, so every gap that the ECO does not use
+   keeps its fill as it was.
+
+Clock and scan
+   A new register takes the clock leaf and scan enable of the nearest release
+   register on the same clock and joins that register's chain right after it.
+   ``res_data[60]`` takes them from a release port register (``res_valid``), so
+   that its clock arrival stays with the other port registers. The clock tree
+   itself is unchanged, and every chain keeps its ends.
+
+Hold and routing
+   Hold is estimated at FF on placement parasitics at every new or moved
+   endpoint (the new registers' D and SI, the changed D pins and the scan inputs
+   after the new registers), with the scan enable left free, and an HB2 cell
+   goes before each one under 5 ps. The wires of every net with a new or moved
+   pin are removed, and the global and detailed routers route them again
+   incrementally, with the routed ECO's fallback for DRT-1231.
+
+The ``[frozen]`` table of ``signoff/rpdcch_eco.toml`` keeps the outline, the
+pins and their order, the placement of every release cell and the clock tree,
+except the removed cells and the new clock sinks, which
+``scripts/eco_frozen.py`` writes from the stage's cell report. Its goals bound
+the cells added and removed and allow no release cell to move or change size.

@@ -21,6 +21,7 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
 	touch $@
 
 eco-design: eco-src $(BUILD)/6_final.odb $(BUILD)/6_final.v
+	mkdir -p runs/eco
 	$(MAKE) --no-print-directory BUILD=$(ECO_DB) DESIGN_JSON=eco/design.json FUNCTIONAL_ECO=1 \
 	  PICTURE=runs/eco/layout.png SOUTH_ROW_PICTURE=runs/eco/south_row_m6.png synth final views
 

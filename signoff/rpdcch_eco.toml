@@ -58,3 +58,53 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# PLANTED FAULTS
+# Rows of the review of the antenna-selection ECO, each brought back in eco/rtl.patch
+[[fault]]
+patch = "tests/faults/as_first_slot.patch"
+build = "make eco-src"
+fails = "bench:run/test=cases"
+
+[[fault]]
+patch = "tests/faults/as_without_select.patch"
+build = "make eco-src"
+fails = "bench:run/test=cases"
+
+[[fault]]
+patch = "tests/faults/as_without_enable.patch"
+build = "make eco-src"
+fails = "bench:run/test=cases"
+
+[[fault]]
+patch = "tests/faults/as_second_size.patch"
+build = "make eco-src"
+fails = "bench:run/test=cases"
+
+[[fault]]
+patch = "tests/faults/as_port_bit.patch"
+build = "make eco-src"
+fails = "bench:run/test=cases"
+
+[[fault]]
+patch = "tests/faults/as_unmasked_first.patch"
+build = "make eco-src"
+fails = "bench:run/test=cases"
+
+[[fault]]
+patch = "tests/faults/as_live_select.patch"
+build = "make eco-src"
+fails = "bench:run/test=cases"
+
+[[fault]]
+patch = "tests/faults/as_read_back.patch"
+build = "make eco-src"
+fails = "bench:run/test=config"
+
+# The patched check with AS clear must equal the release's, so a mask taken without AS fails it.
+[[fault]]
+name = "eco_compat_without_select"
+patch = "tests/faults/as_without_select.patch"
+build = "make eco-src"
+command = "make eco-compat"
+says = "ECO COMPAT FAIL"
