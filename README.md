@@ -64,14 +64,17 @@ figure is an estimate.
 - `doc/release.rst`: releases 1.0.1 and 1.0, what each signs off and its stated limitations.
 - `views/`: the abstract and the timing models at SS and FF, written by
   `make views` and copied by `make handoff`.
+- `eco/`: the RTL and testbench patches of release 1.1 and the patched
+  design's `design.json`. `views/eco/` holds the ECO's abstract and timing
+  models, written by `make eco-design` and copied by `make eco-handoff`.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `signoff/pending`: every sign-off item that is still open, with its figure.
 
 ## Tools
 
 Required: the `signoff` command (the project's sign-off), Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11
-and GNU make, with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`. The
+`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11,
+GNU make and GNU patch, with OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`. The
 reference model uses the Python standard library only.
 
 ## Use
@@ -83,15 +86,23 @@ make place         # synthesis, floorplan, power grid, scan, placement
 make final views   # clock tree, routing, routed ECO, GDS, pictures and hand-off views
 make handoff       # copy the abstract and timing models into views/
 make compare-views # timing models against the routed block at a few ports
-make signoff       # everything from a clean checkout, the own checks and sign-off
+make signoff       # everything from a clean checkout: release 1.0.1, then the 1.1 ECO
 make signoff SIGNOFF_ARGS=--record   # the same, writing runs/signoff.csv
+make release-signoff                 # release 1.0.1 only: own checks and sign-off
+make eco-src       # apply eco/*.patch to a copy of the RTL and bench in build/eco/src
+make eco-bench     # the patched bench on the patched RTL
+make eco-design    # resynthesise the patched RTL and run the ECO on 1.0.1's database
+make eco-signoff   # own checks and sign-off of the ECO (signoff/rpdcch_eco.toml)
+make eco-handoff   # copy the ECO's abstract and timing models into views/eco/
 make cases         # regenerate tests/cases from the reference model
 ```
 
 `make signoff` runs the project's own checks (`four-state`, `scan-shift`,
 `port-clock`, `review-paths`, `vt-mix`, `outline`) and then
-`signoff run signoff/rpdcch.toml` (with `SIGNOFF_ARGS=--record` it writes
-`runs/signoff.csv`), and fails if any of them fails. In R17 every own check
+`signoff run signoff/rpdcch.toml` on release 1.0.1, then builds the ECO of
+release 1.1 and runs the same own checks, `eco-compat`, and
+`signoff run signoff/rpdcch_eco.toml` on it (with `SIGNOFF_ARGS=--record`
+both write `runs/signoff.csv`). It fails if any of them fails. In R17 every own check
 passed. A full rebuild takes about two and a
 half hours on 8 threads, with detailed routing at about 30 GB. `build/` holds
 everything that is generated; it may be a link to a cache folder. `make ci`
