@@ -56,8 +56,49 @@ the block stay as they are.
 * With every ``AS`` bit clear the block gives 1.0.1's records, bit for bit.
 * Scan: 14 new registers sit on existing chains, so the chains that hold them
   are longer. ``scan_in``, ``scan_out`` and ``scan_en`` are unchanged.
-* Views: the abstract is 1.0.1's in pins and outline, and the timing models,
-  GDS, netlist and SPEF differ (``views/eco``).
+* Views: the abstract equals 1.0.1's, and the timing models, GDS, netlist and
+  SPEF differ (``views/eco``, from R19).
+
+The timing models of release 1.1 against its routed block, from
+``make eco-compare-views`` on R19 (times in ps, at the output load of mode
+``func``; the columns are as in Timing models below):
+
+======  ===============  ===============  =======  ======  ===========  ==========
+corner  port             figure           Liberty  routed  routed, OCV  difference
+======  ===============  ===============  =======  ======  ===========  ==========
+SS      ``tone_data``    setup            41.6     20.8    41.5         +0.0
+SS      ``tone_data``    hold             138.2    122.5   138.2        +0.0
+SS      ``est_data``     setup            -17.3    -35.2   -17.3        +0.0
+SS      ``est_data``     hold             128.5    111.8   128.5        +0.0
+SS      ``slot_valid``   setup            36.6     15.9    36.6         +0.0
+SS      ``slot_valid``   hold             72.6     53.5    72.6         -0.0
+SS      ``pt_in_data``   setup            74.9     50.4    74.8         +0.0
+SS      ``pt_in_data``   hold             122.6    104.0   122.6        -0.0
+SS      ``res_ready``    setup            103.0    77.5    103.0        -0.0
+SS      ``res_ready``    hold             130.0    112.2   130.0        +0.0
+SS      ``apb_wdata``    setup            101.7    91.9    101.7        +0.0
+SS      ``apb_wdata``    hold             4.9      -2.3    4.9          +0.0
+SS      ``res_data``     clock to output  394.8    375.9   394.8        +0.0
+SS      ``pt_out_data``  clock to output  425.4    405.1   425.3        +0.0
+SS      ``tone_ready``   clock to output  442.8    421.6   442.7        +0.1
+SS      ``apb_rdata``    clock to output  256.0    243.8   256.0        +0.0
+FF      ``tone_data``    setup            -12.7    -24.8   -12.7        +0.0
+FF      ``tone_data``    hold             107.5    97.0    107.5        +0.0
+FF      ``est_data``     setup            -39.8    -50.4   -39.8        -0.0
+FF      ``est_data``     hold             105.2    94.0    105.2        +0.0
+FF      ``slot_valid``   setup            -15.8    -27.9   -15.8        +0.0
+FF      ``slot_valid``   hold             66.7     54.9    66.7         +0.0
+FF      ``pt_in_data``   setup            -5.7     -20.1   -5.7         +0.0
+FF      ``pt_in_data``   hold             104.3    92.2    104.3        +0.0
+FF      ``res_ready``    setup            61.8     44.6    61.8         +0.0
+FF      ``res_ready``    hold             105.2    94.0    105.2        +0.0
+FF      ``apb_wdata``    setup            42.3     36.7    42.3         +0.0
+FF      ``apb_wdata``    hold             14.0     9.4     14.0         +0.0
+FF      ``res_data``     clock to output  247.2    235.4   247.2        +0.0
+FF      ``pt_out_data``  clock to output  262.2    249.7   262.2        +0.0
+FF      ``tone_ready``   clock to output  267.1    254.2   266.9        +0.1
+FF      ``apb_rdata``    clock to output  141.1    134.4   141.1        +0.0
+======  ===============  ===============  =======  ======  ===========  ==========
 
 Power and floorplan
 -------------------

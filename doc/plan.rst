@@ -877,7 +877,7 @@ Logic
    copied from the resynthesised netlist down to registers, macros and ports,
    whose release nets they are then wired to. The changed registers' D pins move
    to the copies, and the old cone cells that nothing else reads are removed
-   (172 cells), as is the tie cell of ``res_data[60]``, which gets an output
+   (172 cells in R19), as is the tie cell of ``res_data[60]``, which gets an output
    buffer like every other port. The old check logic goes almost whole, because
    the state machine and the index were its only readers. Copying whole cones
    rather than patching the old gates keeps the ECO's logic the resynthesised
@@ -902,7 +902,7 @@ Hold and routing
    Hold is estimated at FF on placement parasitics at every new or moved
    endpoint (the new registers' D and SI, the changed D pins and the scan inputs
    after the new registers), with the scan enable left free, and an HB2 cell
-   goes before each one under 5 ps. The wires of every net with a new or moved
+   goes before each one under 5 ps (eight in R19). The wires of every net with a new or moved
    pin are removed, and the global and detailed routers route them again
    incrementally, with the routed ECO's fallback for DRT-1231.
 

@@ -118,3 +118,23 @@ cells plus macros.
      - 0 (router), drc passed
      - 21,348
      - ``r17_repeat.rst``
+   * - R18
+     - 77f9d5f
+     - final, from an empty build folder at the release 1.0.1 commit, full sign-off and release run; layout equal to R17's
+     - +2.8
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 21,348
+     - ``r18_clean_release.rst``
+   * - R19
+     - e8f4d9f
+     - functional ECO of release 1.1 on release 1.0.1's routed database, final and views, own checks, sign-off in part
+     - +3.0
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 (router)
+     - 21,373
+     - ``r19_eco.rst``
