@@ -1,6 +1,23 @@
 Releases
 ========
 
+Release 1.1 (not cut)
+---------------------
+
+Release 1.1 adds the antenna-selection mask on uplink grants (TS 36.212
+section 5.3.3.2) as a functional ECO on release 1.0.1's routed database. The
+RTL and bench changes are the patches in ``eco/``, and ``make eco-design``
+copies the patched RTL's new logic into the database (``doc/plan.rst``,
+Release 1.1 ECO). Run R19 (``runs/r19_eco.rst``) built it: 435 cells added,
+173 release cells removed, no release cell moved or resized, the outline,
+pins and clock tree kept, and 603 nets routed again with no violation.
+
+Release 1.1 is not cut, because its sign-off is incomplete. Over four
+partial runs every check of ``signoff/rpdcch_eco.toml`` passed on R19, and
+every own check passed, but no single full run, no ``--record`` and no release
+run has been made on it (R19's record gives each run). Setup at SS is met by
+3.0 ps and hold at FF by 5.4 ps, as in release 1.0.1.
+
 Release 1.0.1
 -------------
 
@@ -12,17 +29,26 @@ then ran again in the same build folder at commit ``1ee72da``, which changes
 only that stage. The sign-off ran in that checkout at commit
 ``7deb1f5``, which adds the hand-off views and pictures that the build
 wrote and changes no input of the flow, so ``make signoff`` found every stage
-up to date. The commits after it add only the run's record and documents. It is therefore not a sign-off from an empty build folder at the
-release commit. What stands for that is the repeat shown in R17: two clean
-checkouts at different paths gave equal databases through global routing.
+up to date.
+
+Run R18 (``runs/r18_clean_release.rst``) then made the sign-off from an empty
+build folder at the release commit: a clean clone of ``77f9d5f`` at a new
+path, ``make signoff SIGNOFF_ARGS=--record`` and the release run. Its layout,
+netlist and parasitics equal R17's, detailed routing and the routed ECO
+included, and its record and views equal the committed ones. ``make signoff``
+gave ``SIGNOFF PASS rpdcch: 30 passed`` with every own check passing, and the
+release run ``SIGNOFF PASS rpdcch: 31 passed; not applicable: frozen, antenna,
+levels``, with 27 of 27 faults and 17 of 17 recorded figures.
 
 Release 1.0's committed views do not rebuild from its own commit. A clean
 build in another checkout mirrored one register differently in the clock-tree
 stage (``optimize_mirroring`` decided it by the checkout's path), parted
 from R16 in the global-route stage's repairs, and gave timing models 2,391
-entries away from the committed ones. Release 1.0.1 no longer mirrors cells,
-and two clean checkouts at different paths give equal databases through
-global routing.
+entries away from the committed ones. Release 1.0.1 no longer mirrors cells.
+Two clean checkouts at different paths gave equal databases through global
+routing (R17), and a third gave R17's layout, netlist and parasitics through
+the final stage, with 29 bytes of database order differing from the
+clock-tree step on (R18).
 
 .. code-block:: text
 

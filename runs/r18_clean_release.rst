@@ -70,3 +70,11 @@ registers), ``port-clock`` (port registers within 22.7 ps of the mean at SS and
 The ``runs/signoff.csv`` it wrote equals the committed one, and the views,
 pictures and record that the build wrote left the checkout unchanged (``git
 status`` clean), so ``rebuilt`` compared the committed views with equal ones.
+
+The release run in the same checkout then ended
+
+.. code-block:: text
+
+   PASS  faults       27 of 27 items passed, 2649 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rpdcch: 31 passed; not applicable: frozen, antenna, levels

@@ -14,7 +14,8 @@ result records. A 256-bit tone bus passes through with two register stages.
 antenna-selection ECO on its database, is not.** Run R18 cloned the release
 1.0.1 commit `77f9d5f` at a new path with an empty build folder and ran
 `make signoff SIGNOFF_ARGS=--record`: every own check passed and sign-off gave
-SIGNOFF PASS, with `signoff/pending` empty. Its layout, netlist and parasitics
+SIGNOFF PASS, with `signoff/pending` empty, and the release run
+(`signoff run signoff/rpdcch.toml --release`) passed too. Its layout, netlist and parasitics
 equal R17's, which release 1.0.1 was cut from, and its record and views equal
 the committed ones. Setup and hold are met at SS, TT and FF in modes `func` and
 `shift`, every data pin is within its slew limit, the static drop is within 3%
