@@ -8,10 +8,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs ship a typical view only, so they get twice the OCV derate.
+# The SRAMs ship a typical view only. Their corners follow the kit's own sequential delays
+# (specification, Implementation notes, SRAM input hold): 1.40 at SS and 0.75 at FF, with the
+# OCV derate on top, so their arcs take 1.40 x 1.05 late and 0.75 x 0.95 early, and their setup
+# checks 1.40. One SDC serves both corners of a session, so each side takes its worse corner:
+# the late side is then pessimistic at FF and the early side at SS, where neither binds. Hold
+# checks keep the view's 50 ps, which overstates FF; the flow's SRAM input hold guard band
+# covers SS.
 set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram_256x64 */fakeregfile_32x46}]
-set_timing_derate -early 0.90 -cell_delay $typical_only
-set_timing_derate -late 1.10 -cell_delay $typical_only
+set_timing_derate -early 0.7125 -cell_delay $typical_only
+set_timing_derate -late 1.47 -cell_delay $typical_only
+set_timing_derate -late 1.40 -cell_check $typical_only
 
 # RESETS
 # Both raw resets are asynchronous at the pins and only reach the first stage of a

@@ -11,12 +11,12 @@ gds = "build/eco/rpdcch/6_final.gds"
 # STRUCTURE
 [[allow]]
 what = "constant_output"
-names = ["apb_rdata"]
-reason = "reserved register bits read 0, and the ID constant is 0 in some of the bits they share"
+names = ["apb_rdata[21]", "apb_rdata[23]", "apb_rdata[24]", "apb_rdata[26]", "apb_rdata[27]", "apb_rdata[29]", "apb_rdata[31]"]
+reason = "above bit 20 only the ID register drives read data, and its value 0x52504443 is 0 in these bits"
 
 [[allow]]
 what = "unread_input"
-names = ["apb_addr", "apb_wdata"]
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "accesses are word aligned, so apb_addr[1:0] is ignored, and no register has write bits above bit 20"
 
 [[allow]]
