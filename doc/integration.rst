@@ -24,9 +24,13 @@ Ports
 * The FFT must announce each slot with ``slot_valid`` after the previous slot's
   last tone word and estimate beat and before the slot's first ones. A word
   still waiting for ready at ``slot_valid`` must be withdrawn.
-* ``tone_ready`` and ``est_ready`` can fall. Each hold is bounded to about 360
-  cycles except the hold for a pending commit, which lasts until the older
-  searches have sent their closing records.
+* ``tone_ready`` and ``est_ready`` can fall. Each hold lasts at most 687 cycles
+  (one level-8 candidate's combining, lengthened by the new slot's tone
+  writes), and the FFT side's buffering is sized from that figure. The
+  exception is the hold for a pending commit, which lasts until the older
+  searches have queued their closing records.
+* The FFT must raise valid without waiting for ready, because an older slot
+  gives way only to a presented tone word or ``est_first`` beat.
 * The pass-through has exactly two register stages, no enable and no reset.
 
 Software
@@ -35,8 +39,8 @@ Software
 * Write the configuration, then write 1 to ``COMMIT``. The copy takes effect at
   the next subframe, and ``STATUS.COMMIT_PENDING`` reads 1 until then. A
   refused commit sets ``STATUS.COMMIT_REFUSED`` and changes nothing.
-* Each slot ends with a closing record. Its overrun bit says that the search
-  was cut short, and ``STATUS.SLOT_LOST`` says that a slot was dropped.
+* Each slot ends with a closing record. Its overrun bit says that at least one
+  candidate was skipped, and ``STATUS.SLOT_LOST`` says that a slot was dropped.
 
 Release 1.1
 -----------

@@ -174,12 +174,20 @@ Streams
 The tone, estimate and result ports are valid/ready streams. A transfer happens
 on a rising ``clk`` edge at which valid and ready are both high. The sender
 keeps valid and data unchanged until the transfer. Ready may change whether or
-not valid is high. Besides the holds that the specification lists, ``tone_ready``
-and ``est_ready`` are low for at most three cycles after ``slot_valid`` and after a
-slot's first tone word or ``est_first`` beat, while the block decides whether an
-older slot must give way. With a commit pending, ``tone_ready`` is low for at
-least four cycles after an even slot's first tone word. ``slot_valid`` has no ready and is taken on the edge at which
+not valid is high. ``slot_valid`` has no ready and is taken on the edge at which
 it is high.
+
+A sender must raise valid without waiting for ready. ``tone_ready`` is low
+while an older slot holds the tone half, and ``est_ready`` while an older slot
+holds the estimate store. Only a presented tone word or ``est_first`` beat makes
+that slot give way.
+
+``tone_ready`` and ``est_ready`` are low at the second rising clk edge after
+``slot_valid``. Otherwise they are low only for the holds that the
+specification lists. With a commit pending, ``tone_ready`` is low from the
+second to the fifth rising edge after an even slot's ``slot_valid``, and longer
+until no older slot is waiting, combining or decoding. A word that arrives after
+the copy is not held.
 
 Tone word (``tone_data``), subcarriers 2w and 2w+1 of a PRB, two's complement:
 
@@ -238,8 +246,8 @@ fall before a transfer.
 
 The order of the tone and estimate words within a slot, the slot rules and the
 conditions under which ``tone_ready`` and ``est_ready`` are low are given in the
-specification, in Tone and estimate stores and in Slot sequence and flow
-control.
+specification, in Tone and estimate stores, Slot sequence and flow control, and
+Configuration and its working set.
 
 Result records
 ~~~~~~~~~~~~~~
@@ -288,7 +296,7 @@ Closing record (bit 63 = 1):
    * - 61:53
      - 0
    * - 62
-     - overrun: the search stopped early because estimates were missing
+     - overrun: at least one candidate was skipped, because a later slot cut the search short or its estimates were missing
    * - 63
      - 1
 
@@ -303,9 +311,10 @@ APB
 
 The slave follows AMBA APB (setup phase with ``apb_sel``, access phase with
 ``apb_sel`` and ``apb_enable``, ended by ``apb_ready``). Every access crosses into
-the clk domain, so ``apb_ready`` comes several pclk cycles after the access
-phase starts. The master must keep address, control and write data stable
-until ``apb_ready``. Accesses are 32 bits wide; ``apb_addr[1:0]`` are ignored.
+the clk domain. Outside resets, ``apb_ready`` rises at most 4 pclk cycles after
+the access phase starts, with clk at its rated period. The master must keep
+address, control and write data stable until ``apb_ready``. Accesses are 32
+bits wide; ``apb_addr[1:0]`` are ignored.
 
 Registers
 ---------
@@ -386,11 +395,11 @@ to it has no effect.
    * - 0x104
      - ``SLOTS``
      - RO
-     - [15:0] closing records sent, wrapping
+     - [15:0] closing records taken at the result port, wrapping; cleared by ``rst_n``
    * - 0x108
      - ``DCIS``
      - RO
-     - [15:0] DCI records sent, wrapping
+     - [15:0] DCI records taken at the result port, wrapping; cleared by ``rst_n``
 
 Release 1.0.1 has no ``AS`` field, so bit 17 of ``RNTI0`` to ``RNTI3`` is
 reserved there.
@@ -408,7 +417,7 @@ When requests meet
    * - estimate write and combiner read
      - the write goes first, the read waits a cycle; results unchanged
    * - a new slot's ``est_first`` beat or tone word while an older slot holds the estimate store or the tone half
-     - the older slot is dropped if it waits, or cut short after its current candidate if it combines (closing record with overrun); ready is low until then, at most about 360 cycles
+     - the older slot is dropped if it waits, or cut short after its current candidate if it combines (closing record with overrun if a candidate was skipped); ready is low until then, at most 687 cycles (one level-8 candidate's combining, lengthened by the new slot's tone writes)
    * - ``res_ready`` low
      - records wait in order; the decoder and then the combiner stop; later slots cut the stalled search short or are dropped, as above
    * - ``slot_valid`` before the current slot's last tone word
@@ -416,7 +425,7 @@ When requests meet
    * - ``slot_valid`` before a combining slot's estimates are in
      - its search stops; the closing record has the overrun bit set
    * - ``COMMIT`` while a search runs or waits
-     - the copy is made before the next even slot's first tone word is written; that word waits in the input register, with ``tone_ready`` low, until no older slot is waiting, combining or decoding
+     - the copy is made from the second to the fifth clk edge after the next even slot's ``slot_valid``, or once no older slot is waiting, combining or decoding; ``tone_ready`` is low until then, and a first tone word in the input register is written after the copy
    * - write to a register during a search
      - the search goes on with the working set
    * - APB access during a core reset, or one waiting when it starts

@@ -132,14 +132,18 @@ Each announced slot passes these states:
    * - combining
      - its search runs and not all its candidates are combined yet
    * - decoding
-     - all its candidates are combined, its last jobs are decoding
+     - all its candidates are combined and its closing record is not yet queued
    * - done
-     - its closing record has been sent
+     - its closing record is queued
    * - dropped
      - the next ``slot_valid`` came before its last tone word
 
 * Searches run one at a time in slot order. A waiting slot's search starts
   when no other slot is combining or decoding.
+* A search ends when its closing record enters the record queue. The next
+  search can therefore start while up to five records (four in the queue and
+  one in the port register) wait at a stalled result port. Records still leave
+  in order.
 * A tone half (the slot number's parity) is held by a slot that is receiving,
   waiting or combining. The estimate store belongs to the slot whose
   ``est_first`` beat was taken last, and is held by it while that slot is
@@ -150,12 +154,15 @@ Each announced slot passes these states:
 
   - an older slot that is waiting is dropped,
   - an older slot that is combining is cut short: the candidate that is being
-    combined finishes, the remaining candidates are skipped, and the slot's
-    closing record has its overrun bit set.
+    combined finishes and the remaining candidates are skipped. The slot's
+    closing record has its overrun bit set if at least one was skipped.
 
-  The word or beat is held (ready low) until this is done, at most about 360
-  cycles (one level-8 candidate). A first tone word may instead be taken into
-  the block's input register, and the word after it is then held.
+  The word or beat is held (ready low) until this is done. The hold lasts at
+  most 687 cycles, which is the rest of one level-8 candidate's combining (351
+  cycles) plus one cycle for each tone write that delays one of its reads. The
+  new slot's tone words bound those writes (at most 336). A first tone word may
+  instead be taken into the block's input register, and the word after it is
+  then held.
 * A candidate starts combining only when the estimate words of all its PRBs
   are in (for a REG candidate, all ``6 x PRB_COUNT`` words) and belong to its
   slot. If a later slot is announced before they are in, they can no longer
@@ -177,22 +184,26 @@ Configuration and its working set
 
 APB writes go to the configuration registers. The search uses a *working set*,
 a copy of those registers. Writing 1 to ``COMMIT`` requests a copy, and
-``STATUS.COMMIT_PENDING`` reads 1 until it is made. The copy is made at the
-start of the next subframe, before the first tone word of a slot with an even
-number is written. That word may be taken into the block's input register,
-but it is not written, and ``tone_ready`` stays low after it, until no older
-slot is waiting, combining or decoding and the copy has been made. A search
-therefore always runs on one consistent set, and both slots of a subframe use
-the same set. Without a pending commit the word is not held.
+``STATUS.COMMIT_PENDING`` reads 1 until it is made. If a commit is pending
+when an even slot's ``slot_valid`` is taken, the copy is made from the second
+to the fifth clk edge after it, or once no older slot is waiting, combining or
+decoding. A later ``COMMIT`` waits for the next even slot, and so does one
+whose slot is dropped before the copy. Meanwhile ``tone_ready`` is low, and a
+first tone word already taken into the block's input register is written only
+after the copy. A search therefore always runs on one consistent set, and both
+slots of a subframe use the same set. Without a pending commit no word is held.
 
 The copy is refused, and ``STATUS.COMMIT_REFUSED`` is set with the working set
 unchanged, if any of these holds:
 
 * ``K0`` or ``K1`` outside 33 to 64, or ``START_SYMBOL`` 0,
 * a candidate count above 16,
-* a VRB candidate with ``start + level > PRB_COUNT``,
-* a REG candidate with ``start + level > N_CCE`` of its slot, or REG mode with
-  ``CTRL.DMRS`` set.
+* a VRB candidate among the slot's first ``COUNT`` entries with
+  ``start + L > PRB_COUNT``, where L is the level (1, 2, 4 or 8), not its
+  ``LEVEL`` code,
+* a REG candidate among the slot's first ``COUNT`` entries with
+  ``start + L > N_CCE`` of its slot,
+* ``CTRL.DMRS`` set with ``REG0`` or ``REG1``, whatever the counts.
 
 Supported DCI sizes
 ~~~~~~~~~~~~~~~~~~~
@@ -221,7 +232,8 @@ REG candidates (interleaved, CRS mode only)
    symbol without CRS, REG r (r = 0, 1, 2) of a PRB covers subcarriers 4r to
    4r+3. In a CRS symbol, REG r (r = 0, 1) covers subcarriers 6r to 6r+5, of
    which its four data REs are those without CRS. REGs are numbered z = 0 to
-   ``N_REG - 1`` symbol by symbol, then PRB by PRB, then by r.
+   ``N_REG - 1`` symbol by symbol, within a symbol PRB by PRB, within a PRB by
+   r.
 
    The REG numbers are permuted by the sub-block interleaver below with
    ``R = ceil(N_REG / 32)`` rows and ``N_D = 32R - N_REG`` leading dummies, and
@@ -449,16 +461,17 @@ candidates (6, 6, 2 and 2 at levels 1, 2, 4 and 8) and both sizes at K = 64:
      - 2 x 272
    * - 2 candidates at level 8 (combining bound)
      - 2 x 383
-   * - first candidate's combining, last traceback, CRC and closing record
-     - about 300
+   * - fixed part for any candidate order (first combining, last decoding, CRC and closing record)
+     - 340
    * - total
      - about 4,900
 
 With 8 PRBs both level-8 candidates start at PRB 0, so a DCI sent there is
 found by both, and at K0 = K1 it gives four records. The bound leaves about 18% of margin, and it holds for every K, because the
 dematcher never stalls. It holds for every configuration whose sum of
-``max(42 L + 47, 4K + 16)`` over the slot's candidates, plus about 300, is at
-most 6,000. Sixteen level-8 VRB candidates (about 6,450 cycles) exceed it. The testbench measures it (``FIGURE slot_cycles``) on the
+``max(42 L + 47, 4K + 16)`` over the slot's candidates, plus 340, is at most
+6,000, in any order of the candidates. Sixteen level-8 VRB candidates (about
+6,470 cycles) exceed it. The testbench measures it (``FIGURE slot_cycles``) on the
 reference case and on sizes K = 44 and K = 64.
 
 A REG candidate combines 18 pairs a CCE, so a level-8 REG candidate takes
@@ -466,10 +479,9 @@ about 150 cycles of combining and is decode bound. The REG worst case is 16
 level-8 candidates at K0 = K1 = 64 on the largest region, with the longest
 CCE table build (bench run ``reg_worst``). It takes 4,764 cycles.
 
-In DMRS mode the estimates follow the tones. The bound holds if the slot's last
-estimate beat arrives no later than 800 cycles after its last tone word, since
-the first candidates wait at most that long and the search then has the margin
-above.
+In DMRS mode the estimates follow the tones. The delay of the slot's last
+estimate beat after its last tone word adds to the rule's total, so the
+reference case keeps its bound with that beat up to 800 cycles late.
 
 Clocks, resets and test
 -----------------------
@@ -516,9 +528,10 @@ synchronizer in its own domain and then acts synchronously.
 
 ``rst_n`` (core)
    Resets the clk domain: configuration registers and working set (to zero,
-   so ``CTRL.ENABLE`` is 0), stores' counters, the sequencer, all pipelines and
-   the result port. Records not yet sent are lost. Memory contents are not
-   cleared, and need not be (see Rate dematcher). ``tone_ready``, ``est_ready``
+   so ``CTRL.ENABLE`` is 0), the record counters ``SLOTS`` and ``DCIS``, stores'
+   counters, the sequencer, all pipelines and the result port. Records not yet
+   sent are lost. Memory contents are not cleared, and need not be (see Rate
+   dematcher). ``tone_ready``, ``est_ready``
    and ``res_valid`` fall at the third rising clk edge after ``rst_n`` falls, so
    a transfer on the first three edges is accepted and then lost. They can rise
    again at the third edge after ``rst_n`` rises, so the first transfer after
