@@ -793,12 +793,22 @@ product registers.
 SRAM input hold
 ~~~~~~~~~~~~~~~
 
-Every SRAM input needs 50 ps of hold in the macros' views, which are typical
-only. We scale that requirement by the ratio of the kit's own sequential
-delays between corners, since a memory's input latch is built from the same
-devices. The clock-to-output delay of the LVT flop (DFFHQNx1, middle of its
-table) is 50.9 ps at TT, 71.4 ps at SS and 38.1 ps at FF, ratios of 1.40 and
-0.75.
+The SRAMs have a typical view only. We scale it to the other corners by the
+ratio of the kit's own sequential delays, since a memory's input latch and
+output stage are built from the same devices. The clock-to-output delay of the
+LVT flop (DFFHQNx1, middle of its table) is 50.9 ps at TT, 71.4 ps at SS and
+38.1 ps at FF, ratios of 1.40 and 0.75.
+
+The constraints derate every SRAM arc by 1.40 late and 0.75 early, with the
+5% OCV derate on top (1.47 and 0.71), and every SRAM setup requirement by
+1.40. At SS a read then takes 320 ps from ``clk`` to ``rd_out`` (218 ps in the
+views) and an input needs 70 ps of setup (50 ps). One SDC serves both corners
+of a flow session, so each side takes the corner where it binds. The late side
+is then pessimistic at FF and the early side at SS, where neither decides a
+path.
+
+Hold checks keep the views' 50 ps, because the same derate would apply at
+both corners:
 
 =======  =====  ===========================  ===========================
 corner   ratio  requirement, scaled from 50  view against the scaled one

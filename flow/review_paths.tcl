@@ -142,6 +142,20 @@ if {$mode eq "func"} {
   review "best state stage 2" $first [cell_pins $second D]
   review "best state stage 3" $second [cell_pins $best D]
 
+  # SRAM PATHS
+  # The constraints time the SRAMs at the corner ratios of the kit's flops, so each macro type's
+  # reads and the paths into its address, enable and data inputs are items of their own.
+  foreach {unit macro} {"tone bank" fakeram_256x128 "estimate store" fakeram7_64x256 \
+    "soft buffer" fakeregfile_32x46 "survivor bank" fakeram_256x64} {
+    set memories [get_cells -quiet -filter "ref_name == $macro" *]
+    set inputs {}
+    if {[llength $memories]} {
+      set inputs [get_pins -of_objects $memories -filter "direction == input && lib_pin_name != clk"]
+    }
+    review "$unit read" $memories [all_registers -data_pins]
+    review "$unit inputs" [all_registers -clock_pins] $inputs
+  }
+
   # PASS-THROUGH
   set stage [get_cells -quiet u_pass_through.stage*_reg]
   set output [get_cells -quiet pt_out_data*_reg]
