@@ -61,47 +61,47 @@ the block stay as they are.
 * Scan: 14 new registers sit on existing chains, so the chains that hold them
   are longer. ``scan_in``, ``scan_out`` and ``scan_en`` are unchanged.
 * Views: the abstract equals 1.0.1's, and the timing models, GDS, netlist and
-  SPEF differ (``views/eco``, from R19).
+  SPEF differ (``views/eco``, from R20's ECO).
 
 The timing models of release 1.1 against its routed block, from
-``make eco-compare-views`` on R19 (times in ps, at the output load of mode
+``make eco-compare-views`` on R20's ECO (times in ps, at the output load of mode
 ``func``; the columns are as in Timing models below):
 
 ======  ===============  ===============  =======  ======  ===========  ==========
 corner  port             figure           Liberty  routed  routed, OCV  difference
 ======  ===============  ===============  =======  ======  ===========  ==========
-SS      ``tone_data``    setup            41.6     20.8    41.5         +0.0
-SS      ``tone_data``    hold             138.2    122.5   138.2        +0.0
-SS      ``est_data``     setup            -17.3    -35.2   -17.3        +0.0
-SS      ``est_data``     hold             128.5    111.8   128.5        +0.0
-SS      ``slot_valid``   setup            36.6     15.9    36.6         +0.0
-SS      ``slot_valid``   hold             72.6     53.5    72.6         -0.0
-SS      ``pt_in_data``   setup            74.9     50.4    74.8         +0.0
-SS      ``pt_in_data``   hold             122.6    104.0   122.6        -0.0
-SS      ``res_ready``    setup            103.0    77.5    103.0        -0.0
-SS      ``res_ready``    hold             130.0    112.2   130.0        +0.0
-SS      ``apb_wdata``    setup            101.7    91.9    101.7        +0.0
-SS      ``apb_wdata``    hold             4.9      -2.3    4.9          +0.0
-SS      ``res_data``     clock to output  394.8    375.9   394.8        +0.0
-SS      ``pt_out_data``  clock to output  425.4    405.1   425.3        +0.0
-SS      ``tone_ready``   clock to output  442.8    421.6   442.7        +0.1
-SS      ``apb_rdata``    clock to output  256.0    243.8   256.0        +0.0
-FF      ``tone_data``    setup            -12.7    -24.8   -12.7        +0.0
-FF      ``tone_data``    hold             107.5    97.0    107.5        +0.0
-FF      ``est_data``     setup            -39.8    -50.4   -39.8        -0.0
-FF      ``est_data``     hold             105.2    94.0    105.2        +0.0
-FF      ``slot_valid``   setup            -15.8    -27.9   -15.8        +0.0
-FF      ``slot_valid``   hold             66.7     54.9    66.7         +0.0
-FF      ``pt_in_data``   setup            -5.7     -20.1   -5.7         +0.0
-FF      ``pt_in_data``   hold             104.3    92.2    104.3        +0.0
-FF      ``res_ready``    setup            61.8     44.6    61.8         +0.0
-FF      ``res_ready``    hold             105.2    94.0    105.2        +0.0
-FF      ``apb_wdata``    setup            42.3     36.7    42.3         +0.0
-FF      ``apb_wdata``    hold             14.0     9.4     14.0         +0.0
-FF      ``res_data``     clock to output  247.2    235.4   247.2        +0.0
-FF      ``pt_out_data``  clock to output  262.2    249.7   262.2        +0.0
-FF      ``tone_ready``   clock to output  267.1    254.2   266.9        +0.1
-FF      ``apb_rdata``    clock to output  141.1    134.4   141.1        +0.0
+SS      ``tone_data``    setup            39.9     18.9    39.9         +0.0
+SS      ``tone_data``    hold             139.1    123.3   139.1        +0.0
+SS      ``est_data``     setup            54.7     32.5    54.7         -0.0
+SS      ``est_data``     hold             130.6    113.8   130.6        +0.0
+SS      ``slot_valid``   setup            35.1     14.4    35.1         +0.0
+SS      ``slot_valid``   hold             74.1     55.0    74.1         +0.0
+SS      ``pt_in_data``   setup            74.9     50.2    74.9         +0.0
+SS      ``pt_in_data``   hold             125.2    106.5   125.2        -0.0
+SS      ``res_ready``    setup            98.0     72.7    98.0         +0.0
+SS      ``res_ready``    hold             128.2    110.1   128.2        +0.0
+SS      ``apb_wdata``    setup            101.7    91.8    101.7        +0.0
+SS      ``apb_wdata``    hold             6.2      -0.9    6.2          -0.0
+SS      ``res_data``     clock to output  394.6    375.8   394.6        +0.0
+SS      ``pt_out_data``  clock to output  428.7    408.2   428.6        +0.0
+SS      ``tone_ready``   clock to output  439.6    418.6   439.5        +0.1
+SS      ``apb_rdata``    clock to output  265.1    252.5   265.1        +0.0
+FF      ``tone_data``    setup            -13.7    -25.9   -13.7        +0.0
+FF      ``tone_data``    hold             107.8    97.3    107.8        +0.0
+FF      ``est_data``     setup            -9.7     -22.8   -9.7         +0.0
+FF      ``est_data``     hold             106.6    95.3    106.5        +0.0
+FF      ``slot_valid``   setup            -16.8    -28.9   -16.8        +0.0
+FF      ``slot_valid``   hold             67.7     55.9    67.7         +0.0
+FF      ``pt_in_data``   setup            -6.8     -21.4   -6.8         +0.0
+FF      ``pt_in_data``   hold             107.1    94.9    107.1        +0.0
+FF      ``res_ready``    setup            56.5     39.5    56.5         +0.0
+FF      ``res_ready``    hold             104.5    93.2    104.5        +0.0
+FF      ``apb_wdata``    setup            42.1     36.5    42.1         -0.0
+FF      ``apb_wdata``    hold             14.9     10.4    14.9         +0.0
+FF      ``res_data``     clock to output  245.9    234.1   245.8        +0.0
+FF      ``pt_out_data``  clock to output  266.5    253.8   266.5        +0.0
+FF      ``tone_ready``   clock to output  263.3    250.7   263.2        +0.1
+FF      ``apb_rdata``    clock to output  145.9    138.9   145.8        +0.0
 ======  ===============  ===============  =======  ======  ===========  ==========
 
 Power and floorplan
@@ -200,7 +200,7 @@ byte-identical, while the setup slack that the same sessions reported at
 
 The flow therefore carries the derates itself. Once the model is written, the
 same session times every port with sign-off's derates (5% on cells and nets,
-10% on the SRAMs) and again without them. Clock uncertainty and pessimism
+and the SRAMs' corner ratios) and again without them. Clock uncertainty and pessimism
 removal are off, because a model check starts from an ideal edge at the port.
 ``scripts/ocv_model.py`` then moves each arc by the difference at its pin and
 edge, rounded up to 0.01 ps.
@@ -310,43 +310,43 @@ are taken back to the port as checks against the clock pin, the worst over
 every bit and both edges. The target fails when a model figure lies more than
 0.5 ps under the derated block. On the models as ``write_timing_model`` writes
 them it failed at all 32 figures, by 4.4 to 24.8 ps (R16's database). From
-R17's database:
+R20's database:
 
 ======  ===============  ===============  =======  ======  ===========  ==========
 corner  port             figure           Liberty  routed  routed, OCV  difference
 ======  ===============  ===============  =======  ======  ===========  ==========
-SS      ``tone_data``    setup            41.6     20.8    41.5         +0.0
-SS      ``tone_data``    hold             138.2    122.5   138.2        +0.0
-SS      ``est_data``     setup            -17.3    -35.2   -17.3        +0.0
-SS      ``est_data``     hold             128.5    111.8   128.5        +0.0
-SS      ``slot_valid``   setup            36.6     15.9    36.6         +0.0
-SS      ``slot_valid``   hold             72.6     53.5    72.6         -0.0
-SS      ``pt_in_data``   setup            74.9     50.4    74.8         +0.0
-SS      ``pt_in_data``   hold             122.6    104.0   122.6        +0.0
-SS      ``res_ready``    setup            96.2     71.0    96.2         +0.0
-SS      ``res_ready``    hold             119.0    100.5   119.0        +0.0
-SS      ``apb_wdata``    setup            101.7    91.9    101.7        +0.0
-SS      ``apb_wdata``    hold             7.6      0.6     7.7          -0.0
-SS      ``res_data``     clock to output  394.9    376.1   394.9        +0.0
-SS      ``pt_out_data``  clock to output  425.5    405.2   425.5        +0.0
-SS      ``tone_ready``   clock to output  442.8    421.6   442.7        +0.1
-SS      ``apb_rdata``    clock to output  256.0    243.8   256.0        +0.0
-FF      ``tone_data``    setup            -12.7    -24.8   -12.7        +0.0
-FF      ``tone_data``    hold             107.5    97.1    107.5        +0.0
-FF      ``est_data``     setup            -39.8    -50.4   -39.8        +0.0
-FF      ``est_data``     hold             105.2    94.0    105.2        +0.0
-FF      ``slot_valid``   setup            -15.8    -27.9   -15.8        +0.0
-FF      ``slot_valid``   hold             66.7     54.9    66.7         +0.0
-FF      ``pt_in_data``   setup            -5.7     -20.1   -5.7         +0.0
-FF      ``pt_in_data``   hold             104.3    92.2    104.3        +0.0
-FF      ``res_ready``    setup            58.4     41.3    58.4         -0.0
+SS      ``tone_data``    setup            40.1     19.2    40.1         +0.0
+SS      ``tone_data``    hold             138.8    123.0   138.8        -0.0
+SS      ``est_data``     setup            55.0     32.8    55.0         +0.0
+SS      ``est_data``     hold             130.3    113.5   130.3        -0.0
+SS      ``slot_valid``   setup            35.4     14.7    35.4         +0.0
+SS      ``slot_valid``   hold             73.8     54.7    73.8         -0.0
+SS      ``pt_in_data``   setup            75.2     50.5    75.2         -0.0
+SS      ``pt_in_data``   hold             124.9    106.2   124.9        +0.0
+SS      ``res_ready``    setup            91.6     66.7    91.6         +0.0
+SS      ``res_ready``    hold             116.8    98.4    116.8        +0.0
+SS      ``apb_wdata``    setup            101.6    91.6    101.5        +0.0
+SS      ``apb_wdata``    hold             6.5      -0.7    6.4          +0.0
+SS      ``res_data``     clock to output  394.1    375.3   394.1        +0.0
+SS      ``pt_out_data``  clock to output  428.2    407.8   428.2        +0.0
+SS      ``tone_ready``   clock to output  439.3    418.3   439.2        +0.1
+SS      ``apb_rdata``    clock to output  264.9    252.3   264.9        +0.0
+FF      ``tone_data``    setup            -13.5    -25.7   -13.5        +0.0
+FF      ``tone_data``    hold             107.6    97.1    107.6        +0.0
+FF      ``est_data``     setup            -9.5     -22.6   -9.5         +0.0
+FF      ``est_data``     hold             106.3    95.1    106.3        +0.0
+FF      ``slot_valid``   setup            -16.6    -28.7   -16.6        +0.0
+FF      ``slot_valid``   hold             67.4     55.6    67.4         +0.0
+FF      ``pt_in_data``   setup            -6.5     -21.2   -6.6         +0.0
+FF      ``pt_in_data``   hold             106.8    94.6    106.8        +0.0
+FF      ``res_ready``    setup            53.5     36.7    53.5         +0.0
 FF      ``res_ready``    hold             98.9     87.5    98.9         +0.0
-FF      ``apb_wdata``    setup            42.3     36.7    42.3         +0.0
-FF      ``apb_wdata``    hold             15.8     11.3    15.8         +0.0
-FF      ``res_data``     clock to output  247.3    235.5   247.3        +0.0
-FF      ``pt_out_data``  clock to output  262.3    249.8   262.3        +0.0
-FF      ``tone_ready``   clock to output  267.1    254.2   266.9        +0.1
-FF      ``apb_rdata``    clock to output  141.1    134.4   141.1        +0.0
+FF      ``apb_wdata``    setup            42.0     36.4    42.0         +0.0
+FF      ``apb_wdata``    hold             15.1     10.7    15.1         +0.0
+FF      ``res_data``     clock to output  245.4    233.7   245.4        +0.0
+FF      ``pt_out_data``  clock to output  266.2    253.5   266.1        +0.0
+FF      ``tone_ready``   clock to output  263.0    250.4   262.9        +0.1
+FF      ``apb_rdata``    clock to output  145.7    138.7   145.7        +0.0
 ======  ===============  ===============  =======  ======  ===========  ==========
 
 All figures are in ps. "routed" is the block without derates and "routed,
