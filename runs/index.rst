@@ -138,3 +138,13 @@ cells plus macros.
      - 0 (router)
      - 21,373
      - ``r19_eco.rst``
+   * - R20
+     - 3140d2a
+     - final from an empty build folder with the SRAMs at their corner ratios, full sign-off with record; ECO of release 1.1 on it, full sign-off with record
+     - +3.0 (ECO +3.3)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 21,357 (ECO 21,381)
+     - ``r20_sram_corners.rst``
