@@ -45,10 +45,10 @@ Software
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0.1 with the antenna-selection mask added by an ECO
-on its routed database. Its die, core outline and pins, with their layers,
-shapes and order, are those of 1.0.1, so a chip floorplan and its routing to
-the block stay as they are.
+Release 1.1 is the release design (release 1.0.1's RTL) with the
+antenna-selection mask added by an ECO on its routed database. Its die, core
+outline and pins, with their layers, shapes and order, are those of 1.0.1, so
+a chip floorplan and its routing to the block stay as they are.
 
 * ``RNTI0`` to ``RNTI3`` gain bit 17 (``AS``), which software sets only on the
   C-RNTI whose uplink grants the base station masks for antenna selection.
@@ -131,8 +131,8 @@ Hand-off views
 into ``build/rpdcch/views``. ``make handoff`` copies the abstract and both
 timing models into ``views/``, where they are committed, and sign-off checks
 that the committed copies equal the ones just built (Liberty within 1% or
-0.5 ps). The views in ``views/`` come from R17, the routed run of the flow at
-commit ``1ee72da``.
+0.5 ps). The views in ``views/`` come from R20, the routed run of the flow at
+commit ``3140d2a``.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +200,8 @@ byte-identical, while the setup slack that the same sessions reported at
 
 The flow therefore carries the derates itself. Once the model is written, the
 same session times every port with sign-off's derates (5% on cells and nets,
-and the SRAMs' corner ratios) and again without them. Clock uncertainty and pessimism
-removal are off, because a model check starts from an ideal edge at the port.
+and the SRAMs' corner ratios) and again without them. Clock uncertainty and
+pessimism removal are off, because a model check starts from an ideal edge at the port.
 ``scripts/ocv_model.py`` then moves each arc by the difference at its pin and
 edge, rounded up to 0.01 ps.
 
@@ -227,10 +227,8 @@ corners at once on 2 threads each and one with 4 threads.
 
 Setup and hold are scalars, taken with an ideal edge at the port. Clock to
 output is a table over the load on the port. The models carry no clock
-uncertainty. ``clk`` has a clock-tree path of 172 to 361 ps at SS and 112 to
-230 ps at FF (R17's models), which the chip's clock tree balancing should use.
-The longest paths are those of the ten product-row registers that the routed
-ECO clocks later.
+uncertainty. ``clk`` has a clock-tree path of 171 to 313 ps at SS and 112 to
+205 ps at FF (R20's models), which the chip's clock tree balancing should use.
 The models are of mode ``func``. Scan shift is handed over as its SDC only.
 
 Hold at the outputs
@@ -246,7 +244,7 @@ derates, where an output is reached from several registers over paths of
 different length (15 ps on ``res_data`` at FF in R16), which the earlier models hid
 as well.
 
-.. list-table:: Earliest output under OCV, ahead of the model's clock to output (ps, R17)
+.. list-table:: Earliest output under OCV, ahead of the model's clock to output (ps, R20)
    :header-rows: 1
 
    * - output
@@ -255,50 +253,45 @@ as well.
      - SS, 1.44 fF
      - SS, 92.16 fF
    * - ``apb_rdata``
-     - 18.8
-     - 28.9
-     - 33.7
-     - 56.5
+     - 19.3
+     - 29.3
+     - 34.6
+     - 57.2
    * - ``apb_ready``
-     - 15.7
-     - 26.2
+     - 15.5
+     - 26.0
      - 27.9
-     - 51.1
+     - 51.0
    * - ``apb_slverr``
-     - 14.9
-     - 25.4
-     - 26.8
-     - 49.9
+     - 14.8
+     - 25.3
+     - 26.6
+     - 49.7
    * - ``est_ready``
-     - 58.4
-     - 69.0
-     - 91.9
+     - 58.1
+     - 68.8
+     - 91.8
      - 115.5
    * - ``pt_out_data``
-     - 36.2
-     - 46.7
-     - 57.2
-     - 80.1
+     - 36.9
+     - 47.5
+     - 57.9
+     - 80.8
    * - ``res_data``
-     - 37.3
-     - 47.8
-     - 59.1
-     - 82.3
-   * - ``res_valid``
-     - 35.7
-     - 46.2
-     - 59.7
-     - 82.9
+     - 36.6
+     - 47.1
+     - 58.6
+     - 81.8
    * - ``scan_out``
-     - 41.0
-     - 51.2
-     - 67.2
-     - 90.7
+     - 39.7
+     - 50.0
+     - 65.7
+     - 89.1
    * - ``tone_ready``
-     - 41.9
-     - 52.0
-     - 73.6
-     - 93.1
+     - 40.6
+     - 50.7.
+     - 72.3
+     - 91.9.
 
 Comparison with the block
 ^^^^^^^^^^^^^^^^^^^^^^^^^

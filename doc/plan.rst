@@ -875,8 +875,8 @@ Release 1.1 ECO
 ~~~~~~~~~~~~~~~
 
 Release 1.1 adds the antenna-selection mask (see CRC and result records) to the
-routed database of release 1.0.1, which ``make`` still rebuilds from the locked
-RTL and scripts. The RTL and testbench changes are the patches in ``eco/``;
+routed database of the release design, which ``make`` rebuilds from release
+1.0.1's locked RTL and the scripts. The RTL and testbench changes are the patches in ``eco/``;
 ``make eco-src`` applies them to a copy in ``build/eco/src``, and the release's
 own synthesis script turns the patched RTL into the netlist that the new logic
 is taken from. ``make eco-design`` runs the ECO stage (``flow/functional_eco.py``)
@@ -900,7 +900,7 @@ Logic
    copied from the resynthesised netlist down to registers, macros and ports,
    whose release nets they are then wired to. The changed registers' D pins move
    to the copies, and the old cone cells that nothing else reads are removed
-   (172 cells in R19), as is the tie cell of ``res_data[60]``, which gets an output
+   (172 cells in R19 and R20), as is the tie cell of ``res_data[60]``, which gets an output
    buffer like every other port. The old check logic goes almost whole, because
    the state machine and the index were its only readers. Copying whole cones
    rather than patching the old gates keeps the ECO's logic the resynthesised
@@ -925,7 +925,7 @@ Hold and routing
    Hold is estimated at FF on placement parasitics at every new or moved
    endpoint (the new registers' D and SI, the changed D pins and the scan inputs
    after the new registers), with the scan enable left free, and an HB2 cell
-   goes before each one under 5 ps (eight in R19). The wires of every net with a new or moved
+   goes before each one under 5 ps (eight in R19, none in R20). The wires of every net with a new or moved
    pin are removed, and the global and detailed routers route them again
    incrementally, with the routed ECO's fallback for DRT-1231.
 

@@ -1,22 +1,62 @@
 Releases
 ========
 
-Release 1.1 (not cut)
----------------------
+Release 1.1
+-----------
 
-Release 1.1 adds the antenna-selection mask on uplink grants (TS 36.212
-section 5.3.3.2) as a functional ECO on release 1.0.1's routed database. The
-RTL and bench changes are the patches in ``eco/``, and ``make eco-design``
-copies the patched RTL's new logic into the database (``doc/plan.rst``,
-Release 1.1 ECO). Run R19 (``runs/r19_eco.rst``) built it: 435 cells added,
-173 release cells removed, no release cell moved or resized, the outline,
-pins and clock tree kept, and 603 nets routed again with no violation.
+Version 1.1 of Harwich-RPDCCH is the commit that adds this section (tag
+``v1.1``). It adds the
+antenna-selection mask on uplink grants (TS 36.212 section 5.3.3.2) as a
+functional ECO on the routed database of the release design, which is
+release 1.0.1's RTL, bench and outline laid out again with the SRAMs timed at
+the specification's corner ratios. The RTL and bench changes are the patches
+in ``eco/``, and ``make eco-design`` copies the patched RTL's new logic into
+the database (``doc/plan.rst``, Release 1.1 ECO).
 
-Release 1.1 is not cut, because its sign-off is incomplete. Over four
-partial runs every check of ``signoff/rpdcch_eco.toml`` passed on R19, and
-every own check passed, but no single full run, no ``--record`` and no release
-run has been made on it (R19's record gives each run). Setup at SS is met by
-3.0 ps and hold at FF by 5.4 ps, as in release 1.0.1.
+Run R20 (``runs/r20_sram_corners.rst``) built both from an empty build folder
+at commit ``3140d2a`` and ran the steps of ``make signoff`` in that checkout,
+brought to ``f44f631`` before ``review-paths``. The ECO added 427 cells and
+removed 173, moved or resized no release cell, kept the outline, pins and
+clock tree, and routed 587 nets again with no violation.
+
+.. code-block:: text
+
+   signoff run signoff/rpdcch.toml --record         SIGNOFF PASS rpdcch: 30 passed
+   signoff run signoff/rpdcch_eco.toml --record     SIGNOFF PASS rpdcch-eco: 31 passed
+   signoff run signoff/rpdcch_eco.toml --release    SIGNOFF PASS rpdcch-eco: 32 passed
+
+The release run gave ``SIGNOFF PASS rpdcch-eco: 32 passed; not applicable:
+antenna, levels``, with 9 of 9 planted faults failing their checks and 17 of
+17 recorded figures equal, and every own check passed on both designs.
+``signoff/pending`` is empty. The commits after ``f44f631`` add the views,
+pictures and record that R20 wrote, and documents, and change no input of the
+flow. Setup at SS is met by 3.3 ps and hold at FF by 4.3 ps. The worst SRAM
+path at SS, a survivor bank read, is met by 129.6 ps.
+
+Changes from release 1.0.1:
+
+* ``RNTI0`` to ``RNTI3`` gain bit 17 (``AS``), and bit 60 of a DCI record gives
+  the antenna port of a match (interface, Registers and Result records).
+* The constraints time every SRAM arc by 1.47 late and 0.71 early, and every
+  SRAM setup check by 1.40 (specification, SRAM input hold), in place of 1.10
+  and 0.90 on the arcs alone. Release 1.0.1's layout was not timed under them.
+* The layout is R20's, not R17's. The abstract is unchanged.
+* The structure waivers name the APB bits that their reasons cover.
+
+Stated limitations, beyond those of release 1.0.1 below:
+
+* An RNTI with ``AS`` set accepts two parity patterns on an eligible block,
+  so its false-detection rate doubles, and ``K0`` must then be the format 0/1A
+  size (specification, Antenna-selection mask).
+* The release design under the ECO had a full sign-off with ``--record`` but
+  no ``--release`` run of its own, so it is not a release by itself.
+* ``make signoff`` was not run as one command at the release commit. R20 ran
+  its targets and sign-off runs one by one, in the order the Makefile gives.
+* The ECO's hold step logs where it places a hold cell but not the endpoint
+  it serves. In R20 it placed none.
+* The mask is applied to second-slot blocks only, as the statement of work
+  puts uplink grants there. Whether cross-interleaved R-PDCCH (TS 36.216)
+  can carry uplink grants in the first slot was not checked.
 
 Release 1.0.1
 -------------
