@@ -166,7 +166,7 @@ Review of the revised plan
      - bench ``resets`` (core reset at each clk offset of an access). Fault ``rv6_read_data_reset``.
    * - RV-7
      - low
-     - Sixteen level-8 candidates need about 6,470 cycles.
+     - Sixteen level-8 candidates need 6,520 cycles.
      - The bound is stated for configurations within its sum; the reference case has 18% margin.
      - bench ``workload`` (reference case) and ``reg_worst`` (REG-mode worst case, bound asserted)
 

@@ -437,9 +437,10 @@ write-out to the two soft buffers, and decode (size 0, then size 1).
   combiner and finally the streams.
 
 Per candidate the block needs ``42 L + 15`` cycles of combining at one read a
-cycle (7 symbols of 6 words a PRB, plus the pipeline) and ``2 x (2K + 8)``
-cycles of decoding. A candidate therefore takes about
-``max(42 L + 47, 4K + 16)`` cycles.
+cycle (7 symbols of 6 words a PRB, plus the pipeline), 34 more to write the
+arrays out (32 words and two cycles of hand-over) before the next candidate
+may start, and ``2 x (2K + 8)`` cycles of decoding, one job a size. A
+candidate therefore takes at most ``max(42 L + 49, 2 (K0 + K1) + 16)`` cycles.
 
 Slot bound
 ~~~~~~~~~~
@@ -460,18 +461,18 @@ candidates (6, 6, 2 and 2 at levels 1, 2, 4 and 8) and both sizes at K = 64:
    * - 2 candidates at level 4 (decode bound)
      - 2 x 272
    * - 2 candidates at level 8 (combining bound)
-     - 2 x 383
-   * - fixed part for any candidate order (first combining, last decoding, CRC and closing record)
-     - 340
+     - 2 x 385
+   * - fixed part for any candidate order (start of the first candidate; decoding, traceback, CRC check and records of the last)
+     - 360
    * - total
      - about 4,900
 
 With 8 PRBs both level-8 candidates start at PRB 0, so a DCI sent there is
 found by both, and at K0 = K1 it gives four records. The bound leaves about 18% of margin, and it holds for every K, because the
-dematcher never stalls. It holds for every configuration whose sum of
-``max(42 L + 47, 4K + 16)`` over the slot's candidates, plus 340, is at most
-6,000, in any order of the candidates. Sixteen level-8 VRB candidates (about
-6,470 cycles) exceed it. The testbench measures it (``FIGURE slot_cycles``) on the
+dematcher never stalls. It holds for every VRB configuration whose sum of
+``max(42 L + 49, 2 (K0 + K1) + 16)`` over the slot's candidates, plus 360, is
+at most 6,000, in any order of the candidates. Sixteen level-8 VRB candidates
+(16 x 385 + 360 = 6,520 cycles) exceed it. The testbench measures it (``FIGURE slot_cycles``) on the
 reference case and on sizes K = 44 and K = 64.
 
 A REG candidate combines 18 pairs a CCE, so a level-8 REG candidate takes
