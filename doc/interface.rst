@@ -425,7 +425,7 @@ When requests meet
    * - ``slot_valid`` before a combining slot's estimates are in
      - its search stops; the closing record has the overrun bit set
    * - ``COMMIT`` while a search runs or waits
-     - the copy is made from the second to the fifth clk edge after the next even slot's ``slot_valid``, or once no older slot is waiting, combining or decoding; ``tone_ready`` is low until then, and a first tone word in the input register is written after the copy
+     - the copy is made from the second to the fifth clk edge after the next even slot's ``slot_valid``, or once no older slot is waiting, combining or decoding; ``tone_ready`` is low until then, and a first tone word in the input register is written after the copy. A ``COMMIT`` written while that copy waits is served by it
    * - write to a register during a search
      - the search goes on with the working set
    * - APB access during a core reset, or one waiting when it starts

@@ -187,7 +187,9 @@ a copy of those registers. Writing 1 to ``COMMIT`` requests a copy, and
 ``STATUS.COMMIT_PENDING`` reads 1 until it is made. If a commit is pending
 when an even slot's ``slot_valid`` is taken, the copy is made from the second
 to the fifth clk edge after it, or once no older slot is waiting, combining or
-decoding. A later ``COMMIT`` waits for the next even slot, and so does one
+decoding. A ``COMMIT`` that arrives before the copy is made is served by it.
+One that arrives after the copy, or after an even slot's ``slot_valid`` that
+was taken with no commit pending, waits for the next even slot, and so does one
 whose slot is dropped before the copy. Meanwhile ``tone_ready`` is low, and a
 first tone word already taken into the block's input register is written only
 after the copy. A search therefore always runs on one consistent set, and both
