@@ -187,7 +187,8 @@ that slot give way.
 specification lists. With a commit pending, ``tone_ready`` is low from the
 second to the fifth rising edge after an even slot's ``slot_valid``, and longer
 until no older slot is waiting, combining or decoding. A word that arrives after
-the copy is not held.
+the copy is not held. A word that arrives before the slot's first ``tone_first``
+is taken in the next cycle during any hold, and dropped.
 
 Tone word (``tone_data``), subcarriers 2w and 2w+1 of a PRB, two's complement:
 
