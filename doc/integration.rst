@@ -282,6 +282,11 @@ as well.
      - 47.1
      - 58.6
      - 81.8
+   * - ``res_valid``
+     - 35.7
+     - 46.3
+     - 59.6
+     - 82.8
    * - ``scan_out``
      - 39.7
      - 50.0
@@ -289,9 +294,9 @@ as well.
      - 89.1
    * - ``tone_ready``
      - 40.6
-     - 50.7.
+     - 50.7
      - 72.3
-     - 91.9.
+     - 91.9
 
 Comparison with the block
 ^^^^^^^^^^^^^^^^^^^^^^^^^
